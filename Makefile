@@ -134,14 +134,14 @@ report-corner:
 .PHONY: eco
 eco: $(FLOW_BUILD)/5_4_eco.odb
 
-$(FLOW_BUILD)/5_3_route_slow.spef: $(FLOW_BUILD)/5_3_route.odb flow/extract.tcl
+$(FLOW_BUILD)/5_3_route_slow.spef: $(FLOW_BUILD)/5_3_route.odb $(call stamp,extract,flow/extract.tcl flow/names.tcl)
 	EXTRACT_STAGE=5_3_route $(OPENROAD_RUN) flow/extract.tcl > $(FLOW_BUILD)/logs/5_3_extract.log 2>&1 \
 		|| { tail -20 $(FLOW_BUILD)/logs/5_3_extract.log; exit 1; }
 	sed 's/^\*C_UNIT 1 PF/*C_UNIT 1.12 PF/' $(FLOW_BUILD)/5_3_route.spef > $@
 	sed 's/^\*C_UNIT 1 PF/*C_UNIT 0.88 PF/' $(FLOW_BUILD)/5_3_route.spef > $(FLOW_BUILD)/5_3_route_fast.spef
 	grep -q '^\*C_UNIT 1.12 PF' $@
 
-$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_route_slow.spef $(call stamp,eco,flow/eco.tcl flow/tree.tcl $(FLOW_COMMON))
+$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_route_slow.spef $(call stamp,eco,flow/eco.tcl flow/tree.tcl flow/names.tcl $(FLOW_COMMON))
 	$(call stage,eco,5_4_eco)
 
 # Layout picture of the placed design, for the README and the run records.

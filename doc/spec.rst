@@ -786,6 +786,33 @@ SRAMs get groups too. The groups go in before the clock tree.
 Decap cells (``sg13g2_decap_8`` and ``_4``) fill every gap of four sites or
 more before detailed routing, and plain fill cells take the rest.
 
+Post-route ECO
+--------------
+
+Global-route estimates lie about 20% under the extracted capacitance on
+long nets, so the route leaves setup, slew and capacitance misses that only
+the extracted wires show. An ECO stage therefore repairs the routed
+database on its own extraction, made with the kit's rules and via
+resistances and scaled by 1.12 at the slow corner and 0.88 at the fast one,
+as sign-off scales it. Its slack before repair equals sign-off's.
+
+* Every net keeps its wires unless its pins change or one of its cells
+  moves. The nets of cells that abut a new or moved cell are routed again
+  too, because the new neighbour can take away their pin access. Cells
+  that keep their master and place are locked while the new ones are
+  legalized, and decap and fill go back before each detailed route.
+* Nets that the ECO adds or changes are timed on placement estimates.
+  Without any wire model, a fanout buffer was sized for no wire and slewed
+  2.2 ns once routed.
+* ``test_mode`` is held by case analysis in every mode, which hides its net
+  from repair, so its slew is repaired with the hold lifted.
+* A pin still over its slew or capacitance limit after ``repair_design``
+  gets a buffer beside it: a load pin a ``sg13g2_buf_4`` of its own, and a
+  driver a ``sg13g2_buf_8`` that takes over all its loads.
+* Each gate pin over the antenna ratio, as ``check_antennas`` reads it on
+  the detailed wires, gets an ``sg13g2_antennanp`` beside it. Nets routed
+  afresh are checked again, for up to three further rounds.
+
 RTL freeze
 ----------
 

@@ -1,5 +1,7 @@
 source flow/load.tcl
 load_stage $::env(EXTRACT_STAGE)
+source flow/names.tcl
+rename_clashing_instances
 
 # EXTRACTION
 # The kit's rules and via resistances, as the sign-off extraction uses them. Extraction drops the

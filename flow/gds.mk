@@ -4,9 +4,8 @@
 # ring and the Activ and GatPoly fill are added to the GDS alone.
 # ---------------------------------------------------------------------------
 
-# Fill starts from the routed database. The ECO stage (make eco) routes every net again and came
-# out slower than the route it started from (run R07), so it is left off the default path.
-ROUTED_STAGE ?= 5_3_route
+# Fill starts from the database of the post-route ECO.
+ROUTED_STAGE ?= 5_4_eco
 export ROUTED_STAGE
 
 GDS_THREADS ?= 2
@@ -22,7 +21,7 @@ $(FLOW_BUILD)/fill_rules.json: flow/gds_fill_rules.py $(PLATFORM_DIR)/fill.json
 	$(PYTHON_EXE) flow/gds_fill_rules.py $(PLATFORM_DIR)/fill.json $@
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/$(ROUTED_STAGE).odb $(FLOW_BUILD)/fill_rules.json \
-		$(call stamp,fill,flow/fill.tcl $(FLOW_COMMON))
+		$(call stamp,fill,flow/fill.tcl flow/names.tcl $(FLOW_COMMON))
 	rm -f $(FLOW_BUILD)/6_final.def
 	$(call stage,fill,6_final)
 	test -f $(FLOW_BUILD)/6_final.def
