@@ -1,7 +1,7 @@
 source flow/load.tcl
 source flow/tree.tcl
 source flow/names.tcl
-load_stage 5_3_route
+load_stage $::env(ECO_INPUT)
 rename_clashing_instances
 read_tree_constraints
 
@@ -44,6 +44,13 @@ proc record_layout {} {
 # ANTENNA DIODES
 # check_antennas reads the detailed wires, which global-route repair never saw. A diode goes
 # beside every gate pin that breaks the ratio, and its net is routed again.
+proc antenna_violations {report} {
+  set fp [open $report]
+  set count [regexp -all {VIOLATED} [read $fp]]
+  close $fp
+  return $count
+}
+
 proc add_antenna_diodes {report} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -63,7 +70,10 @@ proc add_antenna_diodes {report} {
     if {$iterm eq "NULL" || $net eq "NULL"} {
       error "antenna report names $net_name $pin_name, which the database lacks"
     }
-    set diode [odb::dbInst_create $block $master "eco_antenna_$::diodes"]
+    set diode [odb::dbInst_create $block $master "${::prefix}_antenna_$::diodes"]
+    if {$diode eq "NULL"} {
+      error "cannot create ${::prefix}_antenna_$::diodes"
+    }
     $diode setLocation {*}[[$iterm getInst] getLocation]
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
@@ -150,21 +160,24 @@ proc route_changed_nets {round} {
   filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   check_placement -verbose
-  detailed_route -output_drc $reports/5_4_route_drc_$round.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $reports/$::env(ECO_OUTPUT)_route_drc_$round.rpt -droute_end_iter 64 -verbose 1
   puts "detailed route violations after round $round: [detailed_route_num_drvs]"
-  check_antennas -report_file $reports/5_4_antenna_$round.rpt
+  check_antennas -report_file $reports/$::env(ECO_OUTPUT)_antenna_$round.rpt
 }
 
 set_thread_count $::env(FLOW_THREADS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set ::diodes 0
 
+# New cells are named after the pass, so that a second pass adds no name that the first one took.
+set ::prefix "eco_[string map {_eco {}} $::env(ECO_OUTPUT)]"
+
 # FIRST ROUND
 remove_fillers
 record_layout
-check_antennas -report_file $reports/5_4_antenna_0.rpt
+check_antennas -report_file $reports/$::env(ECO_OUTPUT)_antenna_0.rpt
 global_route -start_incremental
-add_antenna_diodes $reports/5_4_antenna_0.rpt
+add_antenna_diodes $reports/$::env(ECO_OUTPUT)_antenna_0.rpt
 
 # EXTRACTED PARASITICS
 # Global-route estimates missed long detours by up to 100 fF, which left slew and setup misses that
@@ -173,11 +186,11 @@ add_antenna_diodes $reports/5_4_antenna_0.rpt
 # estimates are made first, so that the nets which repair adds or changes get a wire model; without
 # one, a fanout buffer was sized for no wire and slewed 2.2 ns once routed.
 estimate_parasitics -placement
-read_spef -corner slow $::env(FLOW_BUILD)/5_3_route_slow.spef
-read_spef -corner fast $::env(FLOW_BUILD)/5_3_route_fast.spef
+read_spef -corner slow $::env(FLOW_BUILD)/$::env(ECO_INPUT)_slow.spef
+read_spef -corner fast $::env(FLOW_BUILD)/$::env(ECO_INPUT)_fast.spef
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -violators > $reports/5_4_eco_before.rpt
+report_check_types -max_slew -max_capacitance -violators > $reports/$::env(ECO_OUTPUT)_before.rpt
 
 # REPAIR
 # The test-mode input is held by case analysis in every constraint set, and repair skips a held
@@ -193,12 +206,12 @@ set_case_analysis 0 [get_ports test_mode]
 # its own buffer, and a driver a strong one that takes over all its loads. The pads' board-side
 # pins are judged against the board load, not here.
 foreach check {max_slew max_capacitance} {
-  report_check_types -$check -violators > $reports/5_4_eco_$check.rpt
+  report_check_types -$check -violators > $reports/$::env(ECO_OUTPUT)_$check.rpt
 }
 set drivers [dict create]
 set loads [dict create]
 foreach check {max_slew max_capacitance} {
-  set fp [open $reports/5_4_eco_$check.rpt]
+  set fp [open $reports/$::env(ECO_OUTPUT)_$check.rpt]
   while {[gets $fp line] >= 0} {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
       continue
@@ -245,14 +258,14 @@ dict for {key entry} $drivers {
     dict unset loads "[[$load getInst] getName]/[[$load getMTerm] getName]"
   }
   insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [sta_pin $pin_name]] \
-    -location [pin_location $iterm] -buffer_name "eco_driver_buffer_$leftover_buffers"
+    -location [pin_location $iterm] -buffer_name "${::prefix}_driver_buffer_$leftover_buffers"
   incr leftover_buffers
 }
 dict for {key entry} $loads {
   lassign $entry pin_name iterm
   set pin [sta_pin $pin_name]
   insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins $pin \
-    -location [pin_location $iterm] -buffer_name "eco_load_buffer_$leftover_buffers"
+    -location [pin_location $iterm] -buffer_name "${::prefix}_load_buffer_$leftover_buffers"
   incr leftover_buffers
 }
 puts "buffers for leftover slew and capacitance: $leftover_buffers"
@@ -260,28 +273,25 @@ repair_timing -setup -setup_margin 0.1 -max_buffer_percent 2
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 place_changed_cells
 remove_changed_wires
-global_route -end_incremental -congestion_report_file $reports/5_4_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/$::env(ECO_OUTPUT)_congestion.rpt
 route_changed_nets 1
 
 # FURTHER ANTENNA ROUNDS
 # Nets that a round routes afresh can break the ratio in turn, and get their diodes in the next,
 # smaller round. After three such rounds a net still over is left to sign-off's antenna check.
 for {set round 2} {$round <= 4} {incr round} {
+  set report $reports/$::env(ECO_OUTPUT)_antenna_[expr {$round - 1}].rpt
+  if {[antenna_violations $report] == 0} {
+    break
+  }
   remove_fillers
   record_layout
   global_route -start_incremental
-  set added [add_antenna_diodes $reports/5_4_antenna_[expr {$round - 1}].rpt]
-  if {$added > 0} {
-    place_changed_cells
-    remove_changed_wires
-  }
+  add_antenna_diodes $report
+  place_changed_cells
+  remove_changed_wires
   global_route -end_incremental
-  if {$added == 0} {
-    filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
-    break
-  }
   route_changed_nets $round
 }
 
-save_stage 5_4_eco
+save_stage $::env(ECO_OUTPUT)
