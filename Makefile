@@ -131,9 +131,8 @@ report-corner:
 	cat $(FLOW_BUILD)/reports/$(STAGE)_$(CORNER).rpt
 
 # The routed layout is extracted in a session of its own, and the ECO repairs on those parasitics.
-# A second pass repairs what the first one's new wires left over.
 .PHONY: eco
-eco: $(FLOW_BUILD)/5_5_eco.odb
+eco: $(FLOW_BUILD)/5_4_eco.odb
 
 $(FLOW_BUILD)/%_slow.spef: $(FLOW_BUILD)/%.odb $(call stamp,extract,flow/extract.tcl flow/names.tcl)
 	EXTRACT_STAGE=$* $(OPENROAD_RUN) flow/extract.tcl > $(FLOW_BUILD)/logs/$*_extract.log 2>&1 \
@@ -142,17 +141,14 @@ $(FLOW_BUILD)/%_slow.spef: $(FLOW_BUILD)/%.odb $(call stamp,extract,flow/extract
 	sed 's/^\*C_UNIT 1 PF/*C_UNIT 0.88 PF/' $(FLOW_BUILD)/$*.spef > $(FLOW_BUILD)/$*_fast.spef
 	grep -q '^\*C_UNIT 1.12 PF' $@
 
-ECO_SCRIPTS = $(call stamp,eco,flow/eco.tcl flow/tree.tcl flow/names.tcl $(FLOW_COMMON))
-
+# Detailed routing depends on the thread count, and the ECO of run R10 ran at 6.
+ECO_THREADS ?= 6
+$(FLOW_BUILD)/5_4_eco.odb: FLOW_THREADS = $(ECO_THREADS)
 $(FLOW_BUILD)/5_4_eco.odb: export ECO_INPUT = 5_3_route
 $(FLOW_BUILD)/5_4_eco.odb: export ECO_OUTPUT = 5_4_eco
-$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_route_slow.spef $(ECO_SCRIPTS)
+$(FLOW_BUILD)/5_4_eco.odb: $(FLOW_BUILD)/5_3_route_slow.spef \
+		$(call stamp,eco,flow/eco.tcl flow/tree.tcl flow/names.tcl $(FLOW_COMMON))
 	$(call stage,eco,5_4_eco)
-
-$(FLOW_BUILD)/5_5_eco.odb: export ECO_INPUT = 5_4_eco
-$(FLOW_BUILD)/5_5_eco.odb: export ECO_OUTPUT = 5_5_eco
-$(FLOW_BUILD)/5_5_eco.odb: $(FLOW_BUILD)/5_4_eco_slow.spef $(ECO_SCRIPTS)
-	$(call stage,eco,5_5_eco)
 
 # Layout picture of the placed design, for the README and the run records.
 LEF_VIEWS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS)
@@ -165,10 +161,10 @@ picture: $(FLOW_BUILD)/3_2_detail_place.odb
 
 # Layout picture of the routed database, before metal fill hides the wires.
 .PHONY: route-picture
-route-picture: $(FLOW_BUILD)/5_5_eco.odb
-	echo 'source flow/load.tcl; load_stage 5_5_eco; write_def $(FLOW_BUILD)/5_5_eco.def' > $(FLOW_BUILD)/write_route_def.tcl
+route-picture: $(FLOW_BUILD)/5_4_eco.odb
+	echo 'source flow/load.tcl; load_stage 5_4_eco; write_def $(FLOW_BUILD)/5_4_eco.def' > $(FLOW_BUILD)/write_route_def.tcl
 	$(OPENROAD_RUN) $(FLOW_BUILD)/write_route_def.tcl > $(FLOW_BUILD)/logs/write_route_def.log 2>&1
-	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_BUILD)/5_5_eco.def $(FLOW_BUILD)/routed.png 500 $(LEF_VIEWS)
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_BUILD)/5_4_eco.def $(FLOW_BUILD)/routed.png 500 $(LEF_VIEWS)
 
 check-floorplan: $(FLOW_BUILD)/3_2_detail_place.odb
 	FLOORPLAN_ODB=$< $(OPENROAD_RUN) scripts/check_floorplan.tcl
