@@ -69,7 +69,7 @@ R13       A reader started during BIST reads March data and   high      From BIS
 Findings that needed the layout
 -------------------------------
 
-The routed layout of run R07 and its sign-off run cover the findings whose
+The routed layout of run R10 and its sign-off run cover the findings whose
 test is a layout figure.
 
 * R5: the BIST run passes on the final netlist (``make bist-gate``), and

@@ -813,6 +813,9 @@ as sign-off scales it. Its slack before repair equals sign-off's.
   the detailed wires, gets an ``sg13g2_antennanp`` beside it. Nets routed
   afresh are checked again, for up to three further rounds.
 
+The ECO runs once. A second pass on the first one's extraction met every
+slew and capacitance limit but lost setup on its reroutes (run R09).
+
 RTL freeze
 ----------
 
@@ -824,17 +827,18 @@ Budgets
 -------
 
 Figures at the slow corner unless stated, from the sign-off run on the
-routed layout of run R06.
+routed layout of run R10, which is R06's route after the post-route ECO.
 
 ========================  ============================================  ========
 Item                      Figure                                        Source
 ========================  ============================================  ========
 Cells                     57,727 logic cells at TAPS 12 (62,391 at 16)  R03, R01
-Standard-cell area        0.87 mm2 routed, with scan, spares and tree   R06
-Utilization               51.8% placed, 54.6% routed (cells and SRAMs)  R06
-Phase loop                -0.68 ns of slack, the worst path             R06
-Hold                      +0.046 ns, worst over all modes and corners   R06
-Clock insertion delay     3.46 ns to the mean register                  R06
+Standard-cell area        0.87 mm2 routed, with scan, spares and tree   R10
+Utilization               51.8% placed, 54.6% routed (cells and SRAMs)  R06, R10
+Setup                     +0.016 ns of slack, the worst path            R10
+Phase loop                +0.090 ns of slack, the flow's own report     R10
+Hold                      +0.046 ns, worst over all modes and corners   R10
+Clock insertion delay     3.44 ns to the mean register                  R10
 Setup uncertainty, OCV    0.3 ns, 5%                                    limits
 DAC output delay          4.5 ns against ``dac_clk``                    limits
 ADC input delay           18 ns of 40 ns                                limits

@@ -25,7 +25,10 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
-if {[file exists $::env(FLOW_BUILD)/$stage.spef]} {
+# The extraction scaled for the corner, as sign-off scales it, comes before the plain one.
+if {[file exists $::env(FLOW_BUILD)/${stage}_$::env(CORNER).spef]} {
+  read_spef $::env(FLOW_BUILD)/${stage}_$::env(CORNER).spef
+} elseif {[file exists $::env(FLOW_BUILD)/$stage.spef]} {
   read_spef $::env(FLOW_BUILD)/$stage.spef
 } elseif {[string match 5_* $stage]} {
   estimate_parasitics -global_routing

@@ -14,6 +14,9 @@ R04  trial clock tree on R03                58bb80a      clock tree    +0.001 (c
 R05  first route to GDS, 1634 um die        eea7e87      sign-off      -1.178      -8.27      -3.016 (d)  0            density  0.88 mm2, 55.4%
 R06  route on the frozen 1644.56 um die     729c510 (f)  sign-off      -0.680      -2.50      +0.046      0            M2.j     0.87 mm2, 54.6%
 R07  ECO on extracted parasitics, on R06    (f)          sign-off (e)  -1.336      -5.04      not run     0            not run  as R06
+R08  make signoff in a clean clone          1b44afc      sign-off      -0.680      -2.50      +0.046      0            M2.j     as R06 (g)
+R09  ECO keeping unchanged wires, on R06    (h)          sign-off (e)  +0.016      0.000      +0.046      0            (i)      as R06
+R10  make signoff with the ECO, on R08      1ae3515      sign-off      +0.016      0.000      +0.046      0            none     0.87 mm2, 54.6%
 ===  =====================================  ===========  ============  ==========  =========  ==========  ===========  =======  ===============
 
 (a) With ideal clocks, before the tree and hold repair.
@@ -31,3 +34,12 @@ repaired from R06 on.
 
 (f) With the fill, GDS and ECO stages of the commit that adds the R06 and
 R07 records.
+
+(g) Every database from detailed placement on equals R06's byte for byte.
+
+(h) Trials from the working tree between ``1b44afc`` and ``1ae3515``; the
+third trial is the committed ECO.
+
+(i) Only on the third trial's GDS, which had lost its fill cells (NW.b,
+pSD.b, Activ and GatPoly density); the fix is in R10. A second ECO pass,
+also in R09, passed DRC.

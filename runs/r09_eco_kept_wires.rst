@@ -8,8 +8,8 @@ change, together with the nets of the cells that abut a new or moved cell.
 Cells that keep their master and place are locked while the new ones are
 legalized. The trials ran on R06's routed database at 6 threads, each
 judged by ``signoff run --only`` with the slack, electrical and antenna
-groups on a GDS made from it. R06 and R08 are the same layout, so these
-figures hold for R08 too.
+groups on a GDS made from it, and trial 4 by a whole sign-off run. R06
+and R08 are the same layout, so these figures hold for R08 too.
 
 =====  ==================================================  =============  ========  ===========================
 Trial  Change                                              Setup, slow    Antenna   Slew and capacitance, slow
@@ -20,6 +20,7 @@ R06    none (routed)                                       -0.680 ns      92 net
        a second antenna round
 3      a buffer beside each pin still over its limit,      +0.016 ns      0 nets    1 capacitance
        up to four antenna rounds
+4      trial 3, then a second pass on its extraction       -0.056 ns      0 nets    none
 =====  ==================================================  =============  ========  ===========================
 
 Trial 1 sized its repairs with no wire model at all. After ``read_spef``
@@ -56,6 +57,18 @@ corner and spacer cells, 38.3% against 35%, and the routing check found
 nothing besides the bond-pad shapes on TopMetal2.
 
 The one pin left in trial 3, ``fanout26722/X`` at 304.2 fF against 300 fF,
-is a buffer that the ECO added, sized on its estimate. A second pass of the
-same stage, on the first pass's extraction, repairs what the first pass's
-new wires leave over.
+is a buffer that the ECO added, sized on its estimate. Trial 4 ran the same
+stage a second time, on the extraction of trial 3 with its fill cells put
+back. Its slack before repair was +0.016 ns, sign-off's figure again, and
+it changed 10 cells and routed 77 nets again. The full sign-off run on it
+passed electrical, antenna, DRC and 24 more checks, but setup missed::
+
+    fail setup/func/slow_1p08V_125C: -0.056136 ns (at least 0),
+      u_core.u_phase.frequency0[36]$_DFF_P_/Q to u_core.u_phase.phase1[45]$_SDFF_PN0_/D;
+      1 of 6860 endpoints miss
+
+The repair had reached +0.133 ns on its own figures, which time the nets it
+changes on placement estimates. The path that misses ends on a 140 fF net
+whose 0.92 ns slew costs 0.55 ns of setup time at the flop, in both trials.
+A setup miss weighs more than 4 fF over a capacitance limit, so the flow
+keeps one pass (trial 3), and the capacitance pin stays open.
