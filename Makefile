@@ -16,7 +16,7 @@ DESIGN_CONFIG := $(CURDIR)/flow/config.mk
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 include flow/config.mk
 include flow/stages.mk
-export PLATFORM_DIR FLOW_BUILD
+export PLATFORM_DIR FLOW_BUILD FLOW_THREADS
 
 PYTHON_EXE ?= /opt/eda/bin/python3
 

@@ -1,9 +1,8 @@
 R08: make signoff from a clean checkout
 =======================================
 
-``make signoff`` ran in a fresh clone of commit ``1b44afc`` with an empty
-build folder, ``FLOW_THREADS`` at its default of 8 and ``SIGNOFF_CORES`` at
-8. It rebuilt every stage from synthesis to the sealed, filled GDS, ran
+``make signoff FLOW_THREADS=8 SIGNOFF_CORES=8`` ran in a fresh clone of
+commit ``1b44afc`` with an empty build folder. It rebuilt every stage from synthesis to the sealed, filled GDS, ran
 ``signoff run signoff/shannon_dds.toml`` with every group, and then the
 project's own checks. Other runs shared the machine.
 
@@ -31,3 +30,10 @@ R06's figures again (``record`` passed against ``runs/signoff.csv``).
 
 ``lock`` was not applicable only because a clone outside the project's own
 folder has no locked limits beside it. All 28 own checks passed.
+
+Both values are the defaults, but ``FLOW_THREADS`` had to be given on the
+command line. The detailed-route and ECO sessions read it from their
+environment, and the Makefile did not export it, so a plain
+``make signoff`` would have stopped there, as an ECO trial later did
+(``can't read "::env(FLOW_THREADS)"``). The Makefile exports it since the
+commit after R10.
