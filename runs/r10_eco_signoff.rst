@@ -11,9 +11,11 @@ R06's route. The run renewed ``runs/signoff.csv``.
 The clone ran three ``make`` commands in all, each recorded with its commit
 and start time:
 
-* ``make signoff`` at ``1b44afc``: R08, which ended ``SIGNOFF OPEN``.
-* ``make signoff`` at ``0017e86``: stopped after the ECO's first pass, once
-  R09 had shown that a second pass costs setup.
+* ``make signoff FLOW_THREADS=8 SIGNOFF_CORES=8`` at ``1b44afc``: R08,
+  which ended ``SIGNOFF OPEN``.
+* ``make signoff FLOW_THREADS=6 SIGNOFF_CORES=8`` at ``0017e86``: stopped
+  after the ECO's first pass, once R09 had shown that a second pass costs
+  setup.
 * ``make signoff SIGNOFF_ARGS=--record`` at ``1ae3515``: R10, from the
   saved first pass.
 
