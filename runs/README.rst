@@ -37,8 +37,8 @@ R07 records.
 
 (g) Every database from detailed placement on equals R06's byte for byte.
 
-(h) Trials from the working tree between ``1b44afc`` and ``1ae3515``; the
-third trial is the committed ECO.
+(h) Trials from working trees after ``1b44afc``. Trial 3 is the committed
+ECO. Trials 4 and 5 are not on the default path.
 
 (i) Only on the third trial's GDS, which had lost its fill cells (NW.b,
 pSD.b, Activ and GatPoly density); the fix is in R10. A second ECO pass,

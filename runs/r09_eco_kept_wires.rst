@@ -21,6 +21,8 @@ R06    none (routed)                                       -0.680 ns      92 net
 3      a buffer beside each pin still over its limit,      +0.016 ns      0 nets    1 capacitance
        up to four antenna rounds
 4      trial 3, then a second pass on its extraction       -0.056 ns      0 nets    none
+5      trial 3 with the slow corner's estimate scaled      -0.458 ns      0 nets    1 capacitance
+       by 1.12 x 1.2
 =====  ==================================================  =============  ========  ===========================
 
 Trial 1 sized its repairs with no wire model at all. After ``read_spef``
@@ -72,3 +74,13 @@ changes on placement estimates. The path that misses ends on a 140 fF net
 whose 0.92 ns slew costs 0.55 ns of setup time at the flop, in both trials.
 A setup miss weighs more than 4 fF over a capacitance limit, so the flow
 keeps one pass (trial 3), and the capacitance pin stays open.
+
+Trial 5 tried to close the gap between estimate and routed wire inside one
+pass. The slow corner's wire capacitance for estimated nets was raised by
+1.12, as sign-off scales it, and by 1.2 for the detours that the extraction
+shows, which left the extracted nets as they were. Repair then inserted 47
+buffers for setup instead of 2, among them chains of single
+``rebuffer`` cells on the worst path, and came out at -0.458 ns on two
+endpoints (``u_regs.cfg_fmode[1]`` to ``u_phase.frequency1``). The same
+buffer reached 323.9 fF. The change was not kept, and the last
+capacitance pin stays open.
