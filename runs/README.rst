@@ -21,6 +21,7 @@ R11  closing stage on R10's ECO database    f25c162      sign-off      +0.016   
 R12  make signoff, fresh clone (j)          c80ae12      ECO (k)       -0.056      -0.056     +0.051      0            not run  not run
 R13  closing stage with setup repair (l)    3bb0e40      sign-off      +0.096      0.000      +0.051      0            M4Fil.h  0.87 mm2, 54.6%
 R14  denser Metal4 fill, on R13 (l)         dc72ca3      sign-off      +0.096      0.000      +0.051      0            M4.k     as R13
+R15  Metal4 fill between the two, on R13    d20193c      DRC (m)       as R13      as R13     as R13      0            none     as R13
 ===  =====================================  ===========  ============  ==========  =========  ==========  ===========  =======  ===============
 
 (a) With ideal clocks, before the tree and hold repair.
@@ -56,3 +57,6 @@ equalled sign-off's to the picosecond in R10 and R11.
 
 (l) The clone of R12, carried on at a later commit. Stages that a commit
 did not touch were kept by their content stamps.
+
+(m) A sandbox copy of R13's build, which rebuilt fill, seal ring and GDS.
+``signoff`` ran the drc group alone.

@@ -77,12 +77,11 @@ capture  +16.407 ns       +18.352 ns       +0.205 ns        +0.051 ns
 =======  ===============  ===============  ===============  ===============
 
 The one DRC miss is a density window. Metal4 fill kept the platform's
-single 5 x 2 um shape, and the window at (800, 1600), which holds the east
-pad column, fell just under 25% on this route, where R10's had passed.
-Commit ``dc72ca3`` gave Metal4 the squares and strips that Metal2 and
-Metal3 already use. That cured the window but broke the global maximum
-(M4.k, R14), so the fill was put back and the window is listed in
-``signoff/pending``. This run's layout is the current one.
+single 5 x 2 um shape, and the window from (400, 1200) to (1200, 2000),
+over the SRAM column, fell just under 25% on this route, where R10's had
+passed. Commit ``dc72ca3`` gave Metal4 the squares and strips that Metal2
+and Metal3 already use. That cured the window but broke the global maximum
+(M4.k, R14). R15 found a fill between the two.
 
 Worst setup endpoints
 ---------------------

@@ -1,8 +1,9 @@
 R14: denser Metal4 fill, in the clone of R13
 ============================================
 
-R13 failed one density window, M4Fil.h at (800, 1600), where Metal4 and
-its fill covered under 25% of an 800 um window beside the east pads. Commit
+R13 failed one density window, M4Fil.h centred at (800, 1600), where
+Metal4 and its fill covered under 25% of the 800 um window over the SRAM
+column. Commit
 ``dc72ca3`` gave Metal4 the squares and strips that Metal2 and Metal3
 already use. R14 ran ``make signoff SIGNOFF_ARGS=--record`` in a copy of
 R13's build folder at that commit, which rebuilt fill, seal ring and GDS
@@ -19,8 +20,7 @@ and ran ``signoff`` with every group.
 The window passed, but the global Metal4 density rose from 46.1% (R13)
 over its 60% maximum. The next commit puts the platform's Metal4 shape
 back, so the layout is R13's again, and lists the window in
-``signoff/pending``. A fill between the two, or one that adds Metal4 only
-in the short windows, has not been tried.
+``signoff/pending``. R15 tried a fill between the two.
 
 Every other group passed as in R13, with the same slack. The own checks
 of this run were left to finish after the fill was put back, and are not
