@@ -27,7 +27,8 @@ scan_en         in     north  scan shift enable, used only with test_mode
 adc_clk         in     west   ADC data clock, 25 MHz
 adc_data[11:0]  in     west   ADC sample, offset binary
 dac_clk         out    east   ``clk`` forwarded to the DAC
-dac_data[27:0]  out    east   DAC codes, lane 0 on [13:0], lane 1 on [27:14]
+dac_data[27:0]  out    east   DAC codes, offset binary, lane 0 on [13:0], lane
+                              1 on [27:14]
 ==============  =====  =====  ==============================================
 
 The pad ring has 73 pads: the 51 signal pads above, 10 core supply pads
@@ -39,7 +40,9 @@ The pad list with positions and pad cells is in the integration notes
 While ``rst_n`` is low, ``spi_miso`` is 0, ``dac_clk`` follows ``clk``, and
 from the first ``clk`` edge both lanes of ``dac_data`` show 0x2000, the
 offset code of OFFSET 0. No port accepts a transfer while the logic behind
-it is in reset.
+it is in reset. In the scan modes ``adc_data[3:0]`` are the scan inputs and
+``dac_data[3:0]`` the scan outputs. The integration notes (Scan chains) give
+their protocol and the timing of ``test_mode`` and ``scan_en``.
 
 Pin timing
 ----------
@@ -56,9 +59,12 @@ ADC             ``adc_data`` is valid from 18 ns after a rising edge of
 DAC             ``dac_data`` changes after a rising edge of ``dac_clk`` and is
                 valid from 4.5 ns before the next one until that edge, on
                 which the DAC samples it.
-SPI inputs      ``spi_mosi`` and ``spi_csn`` change at most 20 ns after a
-                rising edge of ``spi_sck`` and hold until the next rising
-                edge, on which they are sampled.
+SPI inputs      ``spi_mosi`` changes at most 20 ns after a rising edge of
+                ``spi_sck`` and holds until the next rising edge, on which
+                it is sampled. ``spi_csn`` falls at most 20 ns after a
+                rising edge of ``spi_sck`` or while it is idle, and rises no
+                earlier than the last rising edge of the frame. It clears
+                the frame asynchronously.
 SPI output      ``spi_miso`` changes after a rising edge of ``spi_sck`` and
                 is valid from 20 ns before the next rising edge until that
                 edge.
@@ -93,16 +99,23 @@ A word that a frame cuts short is dropped. A read request is issued when the
 command byte is complete (the 8th rising edge), and for each further word
 when the previous word is loaded into the shift register (the 16th, 32nd and
 later multiples of 16). A read frame of N whole words therefore issues
-N + 2 reads. A read of TBLDATA that is issued counts even if the frame ends
-before its word is shifted out, so a read frame that starts below TBLDATA
-can move the table window by prefetch. The host reads the window in frames
-that start at TBLDATA and writes TBLADDR again before the next entry it
-wants.
+N + 2 reads. A read returns the register as it stands when the core
+executes the request, three to four ``clk`` cycles after the edge that
+issued it. The first word is thus taken about 8 ``spi_sck`` periods before
+it is shifted out, and each later word 16 periods before.
+
+Every TBLDATA read that is issued advances the table window, even when the
+frame ends before its word is shifted out. A read frame that starts at
+TBLDATA and returns N words therefore moves the window by N + 2 words (one
+32-bit entry read moves TBLADDR by two entries), and a frame that starts
+below TBLDATA moves it by the TBLDATA reads among its N + 2. The host
+writes TBLADDR again before the next entry it wants.
 
 ``spi_miso`` is launched on the rising edge of ``spi_sck`` one bit ahead of
 the edge at which the host samples it. The first data bit is launched on the
-16th rising edge, where the host samples the last dummy bit, and is sampled
-on the 17th. Outside the data of a read frame ``spi_miso`` is 0. The output
+16th rising edge, the one that takes the last dummy bit, and the host
+samples it on the 17th. ``spi_mosi`` is ignored after the command byte of a
+read frame. Outside the data of a read frame ``spi_miso`` is 0. The output
 path has 30 ns of the 50 ns period, and the host gets the remaining 20 ns for
 setup. Sign-off checks ``spi_miso`` against a minimum output delay of 0 ns as
 well, so a host hold time of 0 ns is covered at every corner.
@@ -177,7 +190,7 @@ Bits   Field     Meaning
 5:4    ENDMODE   0 restart, 1 reverse, 2 and 3 hold
 6      PWM       both lanes compare phase against DUTY
 7      LISTTRIG  list steps on ``trig`` edges instead of DWELL
-9:8    FMSRC     FM source: 0 off, 1 oscillator, 2 ADC, 3 off
+9:8    FMSRC     FM source (0 off, 1 oscillator, 2 ADC, 3 off)
 11:10  PMSRC     PM source, coded as FMSRC
 13:12  AMSRC     AM source, coded as FMSRC
 15:14  none      read 0
@@ -239,11 +252,14 @@ set, at the edge that returns the write's acknowledge. The specification
 Bit   Domain  Effect seen at the ports
 ====  ======  ================================================================
 0     core    every register to its reset value, the engine stopped and a
-              BIST aborted, with the tables kept
+              BIST aborted, with the tables kept. The FIFO restarts
+              unfilled as for bit 1.
 1     ADC     the FIFO write side and, by the FIFO rule, its read side
               restart
 2     SPI     the SPI bit counter, command and address are cleared
 ====  ======  ================================================================
+
+Bits 15:3 are ignored.
 
 Table window
 ~~~~~~~~~~~~
@@ -306,6 +322,8 @@ clear during BIST                   leaves the BIST running.
 ``trig`` edge during BIST           Ignored.
 ``trig`` edge while stopped and     Ignored.
 not armed
+Write of CTRL with ARM set and RUN  The run stops and the engine is armed.
+clear while running
 Write of RUN while armed            The run starts at once and the arming is
                                     cleared. A ``trig`` edge in the same cycle
                                     starts the same run.
@@ -317,13 +335,17 @@ Write of CTRL with RUN clear and a  The write wins and no run starts. With
 in the same cycle                   armed for a later edge. If the edge comes
                                     earlier, a run starts and the write
                                     stops it, and the engine ends in the
-                                    same state. That run shows a sample at
-                                    the pads only if the write comes more
-                                    than 11 cycles after its start edge,
-                                    since the first sample of a run reaches
-                                    the pads no earlier than that.
+                                    same state. In linear sweep that run
+                                    shows a sample at the pads only if the
+                                    write is executed 11 or more cycles
+                                    after its start edge, and later in the
+                                    table modes, since the first sample of
+                                    a run is loaded into the pad registers
+                                    at ``S + 11``.
 ``trig`` edge while running         Ignored, except as list step (LISTTRIG)
                                     or FSK key.
+``trig`` edge that starts an armed  It is not also a list step. The list
+run                                 starts at LIST.FIRST.
 ``trig`` edge against an arming     An edge that the first synchronizer
 write                               stage samples up to two edges before the
                                     core executes the write may start the
@@ -333,8 +355,11 @@ write                               stage samples up to two edges before the
 Configuration write during a run    Accepted. It takes effect within a few
                                     cycles, at a sample that is not
                                     specified (specification, Run control).
-List step and FSK key               Never meet: FMODE chooses one of them.
-List step by DWELL and by ``trig``  Never meet: LISTTRIG chooses one.
+Configuration write during BIST     Accepted.
+List step and FSK key               They never meet, because FMODE chooses
+                                    one of them.
+List step by DWELL and by ``trig``  They never meet, because LISTTRIG
+                                    chooses one.
 STATUS clear and its event in the   The bit stays set.
 same cycle
 Back-to-back frames                 Each word is executed in order. The
@@ -354,15 +379,14 @@ Core soft reset during a run        The run stops and every register returns
                                     contents.
 Core soft reset or ``rst_n``        The BIST stops, DONE and FAIL clear, and
 during BIST                         the tables are undefined.
-SPI soft reset                      The SPI logic enters reset within four
+SPI soft reset                      The SPI logic enters reset within five
                                     ``clk`` cycles of the last bit of the
                                     word that wrote it, so words after it in
                                     the same frame are dropped. It leaves
                                     reset when the 16-cycle pulse has ended
-                                    and ``spi_csn`` is high. A frame that
-                                    starts within 300 ns of the end of the
-                                    writing frame may be lost in part or in
-                                    full.
+                                    and ``spi_csn`` is high, which the
+                                    300 ns gap after the frame covers.
+ADC or SPI soft reset during BIST   The BIST goes on.
 ``rst_n`` during a frame            The frame and any request in flight are
                                     lost. If ``spi_csn`` is still low when
                                     ``rst_n`` rises, the SPI logic stays in

@@ -7,7 +7,8 @@ at 100 MHz and writes two 14-bit samples per cycle to an external DAC, which
 gives 200 MSa/s. Lane 0 carries the even samples and lane 1 the odd samples
 of one output stream. The design is laid out flat as one level,
 ``shannon_dds``, with the logic inside the pad ring in ``dds_core``. It holds
-about 32,000 standard cells and six SRAMs.
+about 58,000 logic cells and six SRAMs. The first estimate of about 32,000
+cells did not allow for a kit without a full adder cell (see Core width).
 
 The ports, pads, SPI framing and register map are given in the interface
 specification.
@@ -41,10 +42,11 @@ A run starts at the start edge ``S``:
   then low for at least two ``clk`` periods each.
 
 A run stops at the edge at which the core executes a write of CTRL with RUN
-clear, or at a core reset. ARM in the same write arms the engine again. The DAC pads show the offset code from the
-next edge on. The configuration registers are read while the engine runs, so
-a write to them during a run takes effect within a few cycles, at a sample
-that is not specified. The host changes them while stopped.
+clear, or at a core reset. ARM in the same write arms the engine again.
+The DAC pads show the offset code from the next edge on. The configuration
+registers are read while the engine runs, so a write to them during a run
+takes effect within a few cycles, at a sample that is not specified. The
+host must change them only while the engine is stopped.
 
 While the engine runs, every table is read every cycle, whatever the mode,
 so that the supply current does not depend on the mode. This is also the
@@ -82,9 +84,7 @@ ENDMODE       ``A[n+1]``                                   ``R[n+1]``, ``D``
 3             as 2                                         as 2
 ============  ===========================================  ================
 
-A constant frequency is a linear sweep with RATE 0. The segment end is
-decoded a cycle ahead in the implementation, so the reload select comes from
-a register. The rule above is the function, whatever the implementation.
+A constant frequency is a linear sweep with RATE 0.
 
 Linear sweep
 ~~~~~~~~~~~~
@@ -96,9 +96,9 @@ Log sweep
 ~~~~~~~~~
 
 With FMODE 1 the accumulator is an exponent ``X`` in the format 6.42
-(integer part in ``X[47:42]``). Each lane ``l`` converts its own value
-``x = al[n]`` with its own 256x32 log table (``log0`` for lane 0 and
-``log1`` for lane 1):
+(integer part in ``X[47:42]``). Each lane ``l`` converts ``x = al[n]``
+through its 256x32 log table (``log0`` for lane 0 and ``log1`` for
+lane 1):
 
 * ``e = x[47:42]``, ``i = x[41:34]``, ``u = x[33:24]``.
 * The entry ``log_l[i]`` holds the mantissa ``m = entry[31:12]`` (20 bits, in
@@ -136,9 +136,8 @@ With FMODE 3 the key is the level of ``trig``. Sample ``n`` uses
 ``hop[FSK.B]`` if the first synchronizer stage sampled ``trig`` high at edge
 ``T[n] - 7``, and ``hop[FSK.A]`` otherwise. Both lanes use the same entry.
 
-The hop unit reads the table every cycle in list and FSK modes and keeps the
-entries for the current and the next key in registers, so a hop takes effect
-a fixed number of cycles after its key.
+The hop unit keeps the entries for the current and the next key in
+registers, so a hop takes effect a fixed number of cycles after its key.
 
 Modulation sources
 ------------------
@@ -271,7 +270,7 @@ With ``q = q_l[n]``:
 * In quadrants 2 and 3 (``Q[1]`` set) the amplitude is ``-v``, else ``v``.
 
 With CTRL.PWM set, the lane ignores the table and gives ``+65535`` if
-``q[47:16] < DUTY`` and ``-65535`` otherwise. The table is still read.
+``q[47:16] < DUTY`` and ``-65535`` otherwise.
 
 Output stage
 ------------
@@ -350,8 +349,9 @@ Each SRAM sits behind a wrapper. ``A_CLK`` and ``A_BIST_CLK`` take the core
 clock, ``A_DLY`` is tied to 1, and the BIST port is driven by the BIST
 controller. The read data is captured by a register beside the SRAM's pins,
 with no logic in between. The flops that drive the SRAM's enables, address
-and data have no asynchronous reset: a reset clears the enables at the next
-edge, so no pin of an enabled SRAM changes inside its setup and hold window.
+and data have no asynchronous reset. A reset clears the enables at the next
+edge, which keeps every pin of an enabled SRAM steady inside its setup and
+hold window.
 The macros forbid any access in the cycle before and the cycle after
 ``A_BIST_EN`` changes, so the wrapper holds ``A_MEN`` and ``A_BIST_MEN`` low
 for one cycle on each side of every change.
@@ -359,8 +359,7 @@ for one cycle on each side of every change.
 The host reaches the tables through the indirect window of the interface
 specification. A table access takes the SRAM port for one cycle. It is
 accepted only while the engine is neither running nor armed and no BIST
-runs. Otherwise it is
-dropped and STATUS.TBLERR is set. The contents of the tables are undefined
+runs. Otherwise it is dropped and STATUS.TBLERR is set. The contents of the tables are undefined
 after power-up and after ``rst_n``, and they hold over a core soft reset.
 
 Memory BIST
@@ -370,7 +369,8 @@ The BIST controller runs a March C- test (``up w0``, ``up r0 w1``,
 ``up r1 w0``, ``down r0 w1``, ``down r1 w0``, ``up r0``) on all six SRAMs at
 once through their BIST ports at 100 MHz, with every bit-mask bit set. It
 takes ``10 * 1024`` cycles plus the guard cycles. A start is accepted only
-while the engine is stopped and not armed. Otherwise it is dropped and
+while the engine is stopped and not armed and no BIST runs. Otherwise it is
+dropped and
 STATUS.BISTREJ is set. From acceptance until its last guard cycle:
 
 * a write of CTRL that sets RUN or ARM is dropped and STATUS.RUNREJ is set;
@@ -379,7 +379,7 @@ STATUS.BISTREJ is set. From acceptance until its last guard cycle:
 * the DAC pads show the offset code.
 
 At the end BIST.DONE is set and BIST.FAIL holds one bit per SRAM. BIST
-overwrites every table (they hold 0 afterwards), so the host loads them
+overwrites every table (they hold 0 afterwards), so the host must load them
 again.
 
 Clocks
@@ -428,17 +428,17 @@ leaves them as they are, so no request is pending or lost after it.
 ============  ==================================================  ===============
 Reset         Effect                                              Minimum length
 ============  ==================================================  ===============
-``rst_n``     every domain to its reset state; engine stopped,    100 ns, with
-              registers at their reset values, BIST aborted;      ``clk`` and
-              tables undefined                                    ``adc_clk``
+``rst_n``     every domain to its reset state, the engine         100 ns, with
+              stopped, registers at their reset values, BIST      ``clk`` and
+              aborted and tables undefined                        ``adc_clk``
                                                                   running
-core soft     core domain as ``rst_n``, except the SPI            16 cycles,
-              handshake; tables kept; FIFO read side and, by      generated
-              the FIFO rule, the write side                       inside
-ADC soft      capture and FIFO write side; by the FIFO rule the   16 cycles,
-              read side too                                       generated
+core soft     core domain as ``rst_n`` except the SPI             16 cycles,
+              handshake, with the tables kept, and the FIFO       generated
+              read side and, by the FIFO rule, the write side     inside
+ADC soft      capture and FIFO write side, and by the FIFO rule   16 cycles,
+              the read side too                                   generated
                                                                   inside
-SPI soft      shift register, bit counter and command decode;     16 cycles,
+SPI soft      shift register, bit counter and command decode,     16 cycles,
               released while ``spi_csn`` is high                  generated
                                                                   inside
 ============  ==================================================  ===============
@@ -449,12 +449,14 @@ read side during a run leaves ``x`` and the delay line as they are, and the
 read side goes on unfilled until the level reaches 4 again.
 
 A soft reset takes effect after the write that requests it has been
-acknowledged. The SPI soft reset acts once the frame that carries it has
-ended. The 100 ns of ``rst_n`` cover two ``adc_clk`` periods and ten ``clk``
-edges, so every flop with a synchronous clear has seen an edge. A port
-accepts no transfer while the logic behind it is in reset: an SPI frame that
-starts while the SPI domain is in reset is ignored, and the first frame that
-starts after the release is decoded in full.
+acknowledged. The SPI soft reset starts within five ``clk`` cycles of the
+last bit of the word that writes it, so the rest of that frame is dropped,
+and it is released once ``spi_csn`` is high. The 100 ns of ``rst_n`` cover
+two ``adc_clk`` periods and ten ``clk`` edges, so every flop with a
+synchronous clear has seen an edge. A port accepts no transfer while the
+logic behind it is in reset. An SPI frame that starts while the SPI domain
+is in reset is ignored, and the first frame that starts after the release
+is decoded in full.
 
 Test modes
 ----------
@@ -509,12 +511,12 @@ to the core. The core is then 727 rows of 3.78 um, or 2748.06 um tall.
 Core width
 ~~~~~~~~~~
 
-The plan estimated 0.55 to 0.62 mm2 of standard cells after scan. The first
+The first estimate was 0.55 to 0.62 mm2 of standard cells after scan. The first
 synthesis at TAPS 16 gave 62,391 logic cells, and 0.86 mm2 after scan
 replacement and repair at placement (run R01). IHP SG13G2 has no full adder
 cell, so the multipliers of the interpolator, the depth products and the
 output stage cost about twice what the estimate allowed. TAPS 12, the value
-of 12 to 32 nearest the planned size, gives 57,727 logic cells (run R03).
+of 12 to 32 nearest the estimate, gives 57,727 logic cells (run R03).
 
 We size the core from the TAPS 12 netlist, with the 1.15 ratio of placed to
 synthesized logic area seen in R01:
@@ -597,8 +599,8 @@ Amplitude   355 to 1210             sine0, sine1
 East channel
 ~~~~~~~~~~~~
 
-The widest macro is the hop table, 596.48 um. It leaves 327 um to the east
-core edge, and the other macros leave 507 um or more. The channel of at
+The widest macro is the hop table, 596.48 um. It leaves 337.6 um to the
+east core edge, and the other macros leave 517 um or more. The channel of at
 least 150 um that stays free of macros along the whole east edge carries
 the DAC bus, the DAC pad registers and the north-south traffic on Metal2 to
 Metal4.
@@ -629,7 +631,7 @@ x      Pad        x      Pad        x      Pad
 566    trig       890    spi_mosi   1214   scan_en
 =====  =========  =====  =========  =====  =========
 
-The 13 ADC pads span 1040 um of the west edge, from 920 to 1960 um, centred
+The 13 ADC pads span 1040 um of the west edge, from 920 to 1960 um, centered
 on the modulation channel. ``adc_data[4]`` to ``adc_data[9]`` face the
 channel itself. ``adc_data[0]`` to ``adc_data[3]`` face sine0, and
 ``adc_data[10]``, ``adc_data[11]`` and ``adc_clk`` face the shape table, so
@@ -698,7 +700,7 @@ Routing layers
 ~~~~~~~~~~~~~~
 
 Signals route on Metal2 to Metal5, with Metal1 for pin access. TopMetal1
-and TopMetal2 carry only the grid. The SRAMs block Metal1 to Metal4 over
+and TopMetal2 carry only the grid and the bond pads. The SRAMs block Metal1 to Metal4 over
 their whole area and leave Metal5 free.
 
 Floorplan check
@@ -730,14 +732,14 @@ H-tree, with leaf clusters of at most 8 sinks (the Liberty fanout limit)
 and buffers every 100 um. Three changes follow the tool's tree:
 
 * The SRAM clock pins are taken off the tree before it is built, because
-  the tool gives macros a tree of their own that arrived 1.8 ns ahead of
-  the registers and took that from the address paths. Each SRAM then gets a
+  the tool gives macros a tree of their own that arrived well ahead of the
+  registers and took that time from the address paths. Each SRAM then gets a
   buffer beside its clock pins, fed from the net that feeds the nearest
   register leaf buffer, so it is clocked with the registers.
 * Sinks more than 120 um from their leaf buffer are grouped within 60 um
   and get a buffer of their own on the same leaf. The gated BIST tree has
-  46 sinks along the SRAM column, and its leaves otherwise reach 1.5 mm
-  with clock slews of 600 ps.
+  46 sinks along the SRAM column, whose clock pins otherwise slewed up to
+  267 ps at typical (run R05).
 * The buffer that forwards ``dac_clk`` is moved onto the leaf net that
   clocks the DAC pad register nearest the ``dac_clk`` pad. The DAC pad
   registers stand at the east core edge level with their pads, so the
@@ -767,7 +769,7 @@ register of ``dac_data[i]``, so the DAC pad is its scan output.
   ``clk`` in test mode. Five latches in all.
 * The ``clk`` flops are cut into four upright stripes from west to east,
   and each stripe is walked in rows of 20 um from north to south.
-* No synchroniser stage drives a lockup latch, and no chain ends on one.
+* No synchronizer stage drives a lockup latch, and no chain ends on one.
 
 All flops are rising-edge, so no chain changes clock edge. The chains are
 listed in ``reports/scan_chains.rpt`` of the flow's build folder, and
@@ -791,7 +793,7 @@ Post-route ECO
 --------------
 
 Global-route estimates lie about 20% under the extracted capacitance on
-long nets, so the route leaves setup, slew and capacitance misses that only
+long nets (run R05), so the route leaves setup, slew and capacitance misses that only
 the extracted wires show. An ECO stage therefore repairs the routed
 database on its own extraction, made with the kit's rules and via
 resistances and scaled by 1.12 at the slow corner and 0.88 at the fast one,
@@ -804,12 +806,12 @@ as sign-off scales it. Its slack before repair equals sign-off's.
   legalized, and decap and fill go back before each detailed route.
 * Nets that the ECO adds or changes are timed on placement estimates.
   Without any wire model, a fanout buffer was sized for no wire and slewed
-  2.2 ns once routed.
+  2.2 ns once routed (run R09).
 * ``test_mode`` is held by case analysis in every mode, which hides its net
   from repair, so its slew is repaired with the hold lifted.
 * A pin still over its slew or capacitance limit after ``repair_design``
-  gets a buffer beside it: a load pin a ``sg13g2_buf_4`` of its own, and a
-  driver a ``sg13g2_buf_8`` that takes over all its loads.
+  gets a buffer beside it. A load pin gets an ``sg13g2_buf_4`` of its own,
+  and a driver gets an ``sg13g2_buf_8`` that takes over all its loads.
 * Each gate pin over the antenna ratio, as ``check_antennas`` reads it on
   the detailed wires, gets an ``sg13g2_antennanp`` beside it. Nets routed
   afresh are checked again, for up to three further rounds.
@@ -870,7 +872,3 @@ SPI input, output delay   20 ns of 50 ns                                limits
 Board load, driver        5 pF, ``sg13g2_buf_4``                        limits
 ========================  ============================================  ========
 
-The plan's size of about 32,000 cells was an estimate. With TAPS at 12, the
-smallest value the plan allows, the design holds 57,727 logic cells, which
-is the planned size from here on. The level is flat, so its timing is the
-flat timing and no separate flat-timing script exists.
