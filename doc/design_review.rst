@@ -6,8 +6,8 @@ requirements and the plan alone, by working concrete cases through it. The
 first round gave R1 to R10. A second reading of the plan gave R11 to R13,
 which were settled in the specification before the RTL was written. Each
 finding below names the test or run of this project that covers it. Runs of
-the top-level testbench are named as in ``design.json`` (``test=resets`` and
-so on).
+the top-level testbench are named by their test argument (``test=resets``
+and so on).
 
 ========  ==================================================  ========  ============================================  ==============================================
 Finding   Failing case                                        Severity  Fix or reason for none                        Covering test or run
@@ -21,7 +21,7 @@ R2        A full FIFO that drops the oldest sample moves the  high      Each sid
           sample. A 50 ppm fast ADC overflows every 0.8 ms.             mark, repeats one when empty, and the write   and the sticky bits.
                                                                         side drops the newest only when full.
 R3        A reset of one FIFO side alone leaves the pointer   high      A reset of either side resets both. The       ``test=resets``: ADC soft reset alone and core
-          gap wrong for ever.                                           write side stays in reset until the read      reset alone in mid-stream, then external
+          gap wrong permanently.                                        write side stays in reset until the read      reset alone in mid-stream, then external
                                                                         side is out of reset and empty.               modulation against the model.
 R4        A reset of one side of the request/acknowledge      high      The toggles, their synchronizers and the      ``test=resets``: each domain's reset alone
           toggle pair replays the held command or stalls                core's request detector are reset by          after an odd and an even number of commands,
@@ -31,7 +31,7 @@ R5        BIST started while the datapath reads the SRAMs:    high      BIST sta
           accesses around an ``A_BIST_EN`` change, March                not armed, else dropped with BISTREJ. Table   wrapper that no access falls in the cycle
           patterns at the DAC, and table writes lost                    access dropped during BIST with TBLERR.       before or after an ``A_BIST_EN`` change. BIST
           without a flag.                                               Guard cycles around every ``A_BIST_EN``       pass and an injected fail on the final netlist
-                                                                        change.                                       follow with the first routed layout.
+                                                                        change.                                       (``make bist-gate``, ``bist-gate-bad``).
 R6        MISO launched on the falling edge leaves 5 ns for   medium    MISO is launched on the rising edge one bit   Sign-off timing of ``spi_miso`` in func and
           the pad into 5 pF, which fails or passes by                   ahead (a 30 ns path) through a 16 mA pad.     bist at the slow and fast corners, after
           0.5 ns.                                                       The host hold time is in the interface        routing. ``test=spi`` reads at 20 MHz.
@@ -43,8 +43,8 @@ R8        Six SRAMs in one west column and 13 ADC pads do     high      West pad
           not fit the 2730 um core.                                     heights from the real SRAM column, ADC bits   (pin sides, keep-outs, east channel, macro
                                                                         crossing the column on Metal5.                orientation) and the ADC input timing at the
                                                                                                                       slow corner after placement.
-R9        Spares on a 200 um grid leave cells 200 um away     medium    A pitch of at most 150 um measured as         The spare check on the final layout, which
-          along routed distance.                                        Manhattan distance, grid points moved off     comes with the first routed layout.
+R9        Spares on a 200 um grid leave cells 200 um away     medium    A pitch of at most 150 um measured as         ``make check-spares`` on the final layout.
+          along routed distance.                                        Manhattan distance, grid points moved off
                                                                         the SRAMs.
 R10       No run-time budget: full table loads in every run   medium    A cycle budget per run, full tables only in   The bench's run times in the sign-off report,
           take too long for gate-level simulation and                   ``test=workload`` and ``test=spi``.           all runs together under 40 s.
@@ -75,8 +75,8 @@ test is a layout figure. Every figure below is from run R10.
 * R5: the BIST run passes on the final netlist (``make bist-gate``), and
   fails on a stuck bit in the shape table's SRAM model
   (``make bist-gate-bad``).
-* R6: ``spi_miso`` is timed by sign-off in func and bist at all three
-  corners against its 20 ns budget, with +22.457 ns of slack at the slow
+* R6: ``spi_miso`` is timed by sign-off in func and bist at the slow and
+  fast corners against its 20 ns budget, with +22.457 ns of slack at the slow
   corner and +26.723 ns at the fast one.
 * R7: the floorplan check holds two I/O supply pairs among the DAC bits, and
   the DAC bus meets its 4.5 ns output delay with +1.855 ns of slack at the

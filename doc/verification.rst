@@ -3,8 +3,8 @@ Verification
 
 The top-level testbench drives only the pins of ``shannon_dds`` and compares
 every DAC word of both lanes with a SystemVerilog reference model. Both were
-written from the specification and the interface specification, apart from
-the RTL. The model is given the configuration and tables that the bench
+written from the specification and the interface specification,
+independently of the RTL. The model is given the configuration and tables that the bench
 wrote, the start edge and the ADC samples with their ``adc_clk`` edges, and
 follows the specification's formulas and timing literally, the FIFO's
 synchronizers and slot rules included. Runs start by ARM and a ``trig``
@@ -86,8 +86,8 @@ eleven runs. The synthesized netlist and the final netlist of the routed
 layout each passed all eleven runs from three random starts and from all
 ones.
 
-Own checks on the final layout
-------------------------------
+Project checks on the final layout
+----------------------------------
 
 ``make signoff`` runs these after the signoff command, through
 ``scripts/own_checks.sh``. Each prints its figure and ends on PASS or FAIL,
@@ -107,7 +107,7 @@ Check                  What it does                                             
 ``datapath``           the 18-cycle bound from the FIFO read to the DAC pads      a FIFO read register that skips samples
 ``check-floorplan``    SRAM column, keep-outs, pin sides and pads per edge        sine0 moved into the east channel and turned
 ``gds-check``          the GDS against the database: cells, vias, seal ring       a GDS without vias, and one without seal ring
-``utilization``        cells over the free core, at most 60%                      a core 400 um narrower
+``utilization``        standard cells and SRAMs over the core, at most 60%        a core 400 um narrower
 ``decap``              decap area at least 4% of the rows                         every decap removed
 ``spares``             inputs tied, at least 1% of cell area, every cell within   one spare flop with floating inputs
                        150 um of a group
@@ -120,8 +120,7 @@ Check                  What it does                                             
                        or Liberty's limit
 ``signal-layers``      no routed signal or clock wire above Metal5                one segment moved to TopMetal1
 ``ir-em``              static drop of VDD and VSS at the workload window's power  one VDD node of the scaled solve 3% low
-                       and at 1.25 times it against 2%, and current density at
-                       1.25 times against 70% of the limits
+                       and at 1.25 times it, against 2%
 ``check-views``        every hand-off view read back in a fresh run, and the      a netlist with a cell that the kit lacks, and
                        timing models against flat timing within 0.1 ps            a model arc shifted by three tolerances
 =====================  =========================================================  =============================================
@@ -130,8 +129,5 @@ The level is flat, so its timing in the signoff command is the flat timing
 and no separate flat-timing script exists.
 
 The pad table of the integration notes is generated, not checked. Its
-generator refuses a pad list with a wrong header, a missing or extra field,
-an unknown edge or cell, a drive that does not match the cell, or positions
-that do not run clockwise along an edge, and leaves the committed table as
-it was. ``make pad-table-bad`` shows it refusing a pad list whose third line
-has lost a field.
+generator refuses a pad list that it cannot parse, and ``make pad-table-bad``
+shows it refusing one.

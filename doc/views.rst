@@ -40,7 +40,7 @@ How they are made
 -----------------
 
 - The functional netlist is ``write_verilog`` with the physical-only masters
-  removed. This OpenROAD writes every instance by default, so the masters are
+  removed. The installed OpenROAD writes every instance by default, so the masters are
   picked by their LEF class: ``CORE_SPACER`` (fill and decap),
   ``CORE_ANTENNACELL``, ``CORE_WELLTAP``, ``ENDCAP``, ``PAD_SPACER`` (pad
   fillers and corners) and ``COVER`` (bond pads). The supply pads stay.
@@ -55,7 +55,7 @@ How they are made
   sign-off's view (``scan_en`` held in the functional mode, the tree built),
   with every clock propagated, and written back by ``write_sdc``. The BIST
   view equals the functional one, because ``bist.sdc`` reads ``func.sdc``.
-- The SPEF files are copies of sign-off's own extraction
+- The SPEF files are copies of sign-off's extraction
   (``$(SIGNOFF_OUT)/parasitics``), since those are what sign-off timed.
 - The scan description is written from the database. Each chain is walked
   from its scan-in pad through the SCD pins and the lockup latches, and the
@@ -117,10 +117,7 @@ Note the following about the model:
   timer drops such arcs (STA-1212). ``flow/views/fix_model.py`` rewrites them
   as one combinational arc from ``clk``, with the rise from the rising-edge
   arc and the fall from the falling-edge arc. A generated clock on
-  ``dac_clk`` then gets its latency through that arc. We timed
-  ``dac_data[0]`` once on the slow model in a wrapper with the functional
-  constraints less derates and uncertainty. Its setup slack came out at
-  3.172 ns, against 3.160 ns in flat timing, the clock spread given above.
+  ``dac_clk`` then gets its latency through that arc.
 
 Port figures at 5 pF, without derates or uncertainty (run R10):
 
@@ -177,7 +174,7 @@ says ``VIEWS FAIL`` and names both views.
 Model tolerance
 ~~~~~~~~~~~~~~~
 
-The comparison is made under the model's own conditions: the functional
+The comparison is made under the model's conditions: the functional
 SDC without its driving cell, derates removed, clock uncertainty zero, input
 delays zero and the SDC's 5 pF on every output. It covers the arcs at the
 ports: ``dac_data`` from ``clk`` and the forwarded clock's rise, setup and
@@ -216,8 +213,8 @@ Not checked
   adds the integrator's own driver at the model's pin capacitance (0.244 pF).
 - The forwarded clock's fall, arcs of ``rst_n`` and ``trig`` and arcs to
   clocks other than a port's own are written but not compared. There is no
-  model of the test modes or BIST. The wrapper timing above is not part of
-  the check.
+  model of the test modes or BIST. No design has been timed on the models
+  in a wrapper by the check.
 - The GDS content is judged by sign-off, and the check compares only its top
   cell and outline. The abstract's obstructions are checked per layer, not
   shape by shape.
