@@ -69,23 +69,23 @@ R13       A reader started during BIST reads March data and   high      From BIS
 Findings that needed the layout
 -------------------------------
 
-The routed layout of run R10 and its sign-off run cover the findings whose
-test is a layout figure. Every figure below is from run R10.
+The routed layout of the release run R16 and its sign-off cover the findings
+whose test is a layout figure. Every figure below is from run R16.
 
 * R5: the BIST run passes on the final netlist (``make bist-gate``), and
   fails on a stuck bit in the shape table's SRAM model
   (``make bist-gate-bad``).
 * R6: ``spi_miso`` is timed by sign-off in func and bist at the slow and
-  fast corners against its 20 ns budget, with +22.457 ns of slack at the slow
-  corner and +26.723 ns at the fast one.
+  fast corners against its 20 ns budget, with +22.492 ns of slack at the
+  slow corner and +26.747 ns at the fast one.
 * R7: the floorplan check holds two I/O supply pairs among the DAC bits, and
-  the DAC bus meets its 4.5 ns output delay with +1.855 ns of slack at the
-  slow corner and +3.840 ns at the fast one. The switching current itself
+  the DAC bus meets its 4.5 ns output delay with +1.885 ns of slack at the
+  slow corner and +3.849 ns at the fast one. The switching current itself
   is an estimate from the load and the pads' Liberty edges (Integration
   notes, East edge switching current), not a simulation.
 * R8: the SRAM column, keep-outs and pin sides pass ``make check-floorplan``
   on the frozen outline, and the ADC bits that cross the column meet their
-  18 ns budget with +15.648 ns of slack at the slow corner.
+  18 ns budget with +15.468 ns of slack at the slow corner.
 * R9: the spare groups stand on a 140 um grid with points moved out of the
   SRAM keep-outs, and ``make check-spares`` finds every cell within 130 um
   of a group on the final layout.

@@ -359,8 +359,9 @@ for one cycle on each side of every change.
 The host reaches the tables through the indirect window of the interface
 specification. A table access takes the SRAM port for one cycle. It is
 accepted only while the engine is neither running nor armed and no BIST
-runs. Otherwise it is dropped and STATUS.TBLERR is set. The contents of the tables are undefined
-after power-up and after ``rst_n``, and they hold over a core soft reset.
+runs. Otherwise it is dropped and STATUS.TBLERR is set. The contents of the
+tables are undefined after power-up and after ``rst_n``, and they hold over
+a core soft reset.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -692,7 +693,7 @@ TopMetal2 lines wider than 5 um need 5 um of spacing where they run side by
 side for over 50 um. Only the rings are that wide, and they keep exactly
 5 um. Over the workload window the peak workload draws 105.0 mW, and the
 grid drops 0.35% at that power and 0.44% at 1.25 times it, against 1.6% and
-2%, with no segment over its current limit (R13), so the straps stay as
+2%, with no segment over its current limit (R16), so the straps stay as
 they are. The first power runs had averaged the activity over the whole
 bench run, table loading included, and read 36.7 mW and 0.18% (R06).
 
@@ -746,9 +747,10 @@ and buffers every 100 um. Three changes follow the tool's tree:
   leaves along that edge are short and alike, and the forwarded clock and
   the DAC data leave the tree together.
 
-The port registers must arrive within 300 ps of their mean. The flow
-reports the DAC registers' spread at every stage from a session with one
-corner loaded (``make report-corner``).
+Sign-off holds the port registers of each interface to 0.5 ns of their
+mean in the functional modes and 1.2 ns in shift. The DAC registers reached
+0.117 ns at the slow corner (R16). The flow reports their spread at every
+stage from a session with one corner loaded (``make report-corner``).
 
 Scan chains
 -----------
@@ -852,19 +854,20 @@ failing test, and the die width is not derived again.
 Budgets
 -------
 
-Figures at the slow corner unless stated, from run R13 and the flow's
-corner report on its layout.
+Figures at the slow corner unless stated. The Source column names the run,
+and R16 figures come from its sign-off and the flow's corner report on its
+layout.
 
 ========================  ============================================  ========
 Item                      Figure                                        Source
 ========================  ============================================  ========
 Cells                     57,727 logic cells at TAPS 12 (62,391 at 16)  R03, R01
-Standard-cell area        0.87 mm2 routed, with scan, spares and tree   R13
-Utilization               51.8% placed, 54.6% routed (cells and SRAMs)  R06, R13
-Setup                     +0.096 ns of slack, the worst path            R13
-Phase loop                +0.141 ns of slack, the flow's own report     R13
-Hold                      +0.051 ns, worst over all modes and corners   R13
-Clock insertion delay     3.43 ns to the mean register                  R13
+Standard-cell area        0.87 mm2 routed, with scan, spares and tree   R16
+Utilization               51.8% placed, 54.6% routed (cells and SRAMs)  R06, R16
+Setup                     +0.096 ns of slack, the worst path            R16
+Phase loop                +0.141 ns of slack, the flow's report         R16
+Hold                      +0.051 ns, worst over all modes and corners   R16
+Clock insertion delay     3.43 ns to the DAC registers' mean            R16
 Setup uncertainty, OCV    0.3 ns, 5%                                    limits
 DAC output delay          4.5 ns against ``dac_clk``                    limits
 ADC input delay           18 ns of 40 ns                                limits

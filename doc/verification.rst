@@ -13,38 +13,38 @@ edge, so the start edge is known to the cycle.
 Runs
 ----
 
-Figures are from the bench of run R10, ``make signoff`` on the frozen RTL
-at commit ``1ae3515``. Seconds are CPU time in Verilator.
+Figures are from the bench of the release run R16 at commit ``d20193c``.
+Seconds are CPU time in Verilator, on a machine that other work shared.
 
 =================  =======================================================================================================================  =======  =======
 Run                Covers                                                                                                                   Cycles   Seconds
 =================  =======================================================================================================================  =======  =======
-``test=linear``    linear sweeps with restart, reverse and hold, both signs of rate, constant frequency, PWM                                211,899  0.68
-``test=log``       log sweep on both lanes with 2^x tables                                                                                  231,394  0.74
-``test=hop``       list hops by DWELL and by ``trig``, FSK by the ``trig`` level                                                            200,479  0.64
-``test=modint``    internal oscillator as FM, PM and AM source, alone and together                                                          231,029  0.74
-``test=modext``    ADC as FM, PM and AM source, and a second run soon after a stop                                                          232,719  0.75
-``test=spi``       every register, the table window on every table, frames cut short and back to back, aliases above 0x3F                   868,177  2.77
-``test=resets``    each reset alone and together, at the minimum length, from random state, in mid-traffic and in each cycle of a transfer  295,822  0.99
-``test=slip``      ``adc_clk`` 1.5% fast and slow, discards and repeats                                                                     188,792  0.61
-``test=bist``      BIST pass, start rejected while running, table and RUN writes rejected during BIST                                       57,937   0.18
-``test=workload``  the peak workload, every table loaded in full                                                                            361,531  1.14
-``test=testmode``  SPI and FIFO clocked from ``clk`` in test mode, reset bypass                                                             4,930    0.02
+``test=linear``    linear sweeps with restart, reverse and hold, both signs of rate, constant frequency, PWM                                211,899  1.51
+``test=log``       log sweep on both lanes with 2^x tables                                                                                  231,394  1.67
+``test=hop``       list hops by DWELL and by ``trig``, FSK by the ``trig`` level                                                            200,479  1.30
+``test=modint``    internal oscillator as FM, PM and AM source, alone and together                                                          231,029  1.71
+``test=modext``    ADC as FM, PM and AM source, and a second run soon after a stop                                                          232,719  1.59
+``test=spi``       every register, the table window on every table, frames cut short and back to back, aliases above 0x3F                   868,177  5.77
+``test=resets``    each reset alone and together, at the minimum length, from random state, in mid-traffic and in each cycle of a transfer  295,822  2.15
+``test=slip``      ``adc_clk`` 1.5% fast and slow, discards and repeats                                                                     188,792  1.47
+``test=bist``      BIST pass, start rejected while running, table and RUN writes rejected during BIST                                       57,937   0.44
+``test=workload``  the peak workload, every table loaded in full                                                                            361,531  2.19
+``test=testmode``  SPI and FIFO clocked from ``clk`` in test mode, reset bypass                                                             4,930    0.04
 =================  =======================================================================================================================  =======  =======
 
-All eleven runs take 9.3 s of simulation. The workload prints
+All eleven runs take 19.8 s of simulation. The workload prints
 ``FIGURE sample_rate_msps 200.0``, since 2 words per 10 ns cycle matched the
 model over its 10,000-cycle window.
 
 The datapath bench (``make datapath``) instantiates ``dds_core``, probes the
 FIFO read strobe and measured 15 cycles for FM, 13 for PM and 8 for AM in
-run R10, the same on every sample. ``make datapath-bad`` shows it failing on
+run R16, the same on every sample. ``make datapath-bad`` shows it failing on
 a copy of the RTL whose FIFO read register skips samples.
 
 Mutants
 -------
 
-In run R10 the mutants check caught 30 of 30 in the whole draw and 19 of 20
+In run R16 the mutants check caught 30 of 30 in the whole draw and 19 of 20
 in control logic, and 4 more were proved to change no output. The one
 survivor stops the start edge from clearing the interpolator's warm-up flag,
 which lets two products of the previous run into the modulation registers.
@@ -70,7 +70,7 @@ Planted faults
 --------------
 
 ``signoff``'s faults check plants three patches from ``tests/cases/`` in a
-copy of the project, and in run R10 each was caught:
+copy of the project, and in run R16 each was caught:
 
 * A logical shift in the output stage's offset add fails ``test=linear``.
 * Lane phase registers with an asynchronous reset trip the SRAM wrappers'
@@ -81,7 +81,7 @@ copy of the project, and in run R10 each was caught:
 Coverage and gate-level simulation
 ----------------------------------
 
-Run R10 measured 100% of the RTL's 716 lines and 341 branches over the
+Run R16 measured 100% of the RTL's 716 lines and 341 branches over the
 eleven runs. The synthesized netlist and the final netlist of the routed
 layout each passed all eleven runs from three random starts and from all
 ones.
@@ -92,8 +92,9 @@ Project checks on the final layout
 ``make signoff`` runs these after the signoff command, through
 ``scripts/own_checks.sh``. Each prints its figure and ends on PASS or FAIL,
 and each has a bad input under ``tests/cases/`` on which it is seen to fail.
-A check that cannot run fails. In run R13 every check passed and every bad
-input failed.
+A check that cannot run fails. In the release run R16 every check passed
+and every bad input failed, and ``signoff`` ended SIGNOFF OPEN with only the
+routing group's top-layer rule open (a ``tool:`` row).
 
 =====================  =========================================================  =============================================
 Check                  What it does                                               Bad input
@@ -103,7 +104,7 @@ Check                  What it does                                             
 ``bist-gate``          ``test=bist`` on the final netlist, BIST passes            a stuck bit in the shape table's SRAM model
 ``reset-four-state``   Icarus from X everywhere, ``rst_n`` for 100 ns, then no    a BIST state flop with its reset tied off
                        control output or control register unknown (985 bits
-                       in run R13)
+                       in run R16)
 ``datapath``           the 18-cycle bound from the FIFO read to the DAC pads      a FIFO read register that skips samples
 ``check-floorplan``    SRAM column, keep-outs, pin sides and pads per edge        sine0 moved into the east channel and turned
 ``gds-check``          the GDS against the database: cells, vias, seal ring       a GDS without vias, and one without seal ring

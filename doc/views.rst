@@ -7,7 +7,7 @@ judged, together with a set of views written from the same final database
 variable ``VIEWS_DIR``), each in a tool run of its own and one corner at a
 time. ``make check-views`` reads every view back in a fresh run and ends its
 log on ``VIEWS PASS`` or ``VIEWS FAIL``. Netlists, GDS and SPEF are built,
-never committed. Every figure below is from the reference layout of run R10.
+never committed. Every figure below is from the release run R16.
 
 Views
 -----
@@ -17,9 +17,9 @@ File                           Content                                          
 =============================  ===============================================  =======================
 ``shannon_dds.gds``            filled and sealed layout, a copy of the GDS      none
                                that sign-off judged
-``shannon_dds.v``              functional netlist, 70,319 instances             none
+``shannon_dds.v``              functional netlist, 70,322 instances             none
 ``shannon_dds_lvs.v``          netlist with supply pins and every cell,         none
-                               209,915 instances
+                               209,906 instances
 ``shannon_dds.lef``            abstract of the die: outline, pins on the        none
                                bond pads, obstructions
 ``shannon_dds_<corner>.lib``   timing model of the chip                         each corner, functional
@@ -119,20 +119,20 @@ Note the following about the model:
   arc and the fall from the falling-edge arc. A generated clock on
   ``dac_clk`` then gets its latency through that arc.
 
-Port figures at 5 pF, without derates or uncertainty (run R10):
+Port figures at 5 pF, without derates or uncertainty (run R16):
 
 ==========================================  ========  ========  ========
 Figure (ns)                                 Slow      Typical   Fast
 ==========================================  ========  ========  ========
-``clk`` to ``dac_clk``, rise                6.664     4.089     2.822
-``clk`` to ``dac_data``, latest             9.394     5.798     3.925
-``dac_data`` after ``dac_clk``, latest      2.730     1.709     1.104
-``dac_data`` after ``dac_clk``, earliest    2.164     1.208     0.756
-``adc_data`` setup to ``adc_clk``           5.503     3.283     2.097
-``adc_data`` hold to ``adc_clk``            -3.578    -2.231    -1.453
-``spi_mosi``, ``spi_csn`` setup             6.140     3.627     2.275
-``spi_mosi``, ``spi_csn`` hold              -1.210    -0.776    -0.470
-``spi_sck`` to ``spi_miso``, latest         6.597     4.025     2.719
+``clk`` to ``dac_clk``, rise                6.657     4.083     2.816
+``clk`` to ``dac_data``, latest             9.359     5.776     3.911
+``dac_data`` after ``dac_clk``, latest      2.702     1.693     1.095
+``dac_data`` after ``dac_clk``, earliest    2.160     1.205     0.754
+``adc_data`` setup to ``adc_clk``           5.675     3.373     2.150
+``adc_data`` hold to ``adc_clk``            -3.598    -2.268    -1.483
+``spi_mosi``, ``spi_csn`` setup             6.198     3.668     2.305
+``spi_mosi``, ``spi_csn`` hold              -1.362    -0.914    -0.582
+``spi_sck`` to ``spi_miso``, latest         6.562     3.996     2.697
 ==========================================  ========  ========  ========
 
 Check
@@ -201,7 +201,7 @@ The tolerance is 0.1 ps, derived as follows:
   its pad, 17 tree buffers, the DAC register and its pad) has 20 stages,
   each a cell and a wire delay, so 40 additions give 0.06 ps.
 
-The sum is 0.065 ps, and we round it up to 0.1 ps. Run R10 agrees within
+The sum is 0.065 ps, and we round it up to 0.1 ps. Run R16 agrees within
 0.005 ps at every corner, the rounding of the printed values alone.
 
 Not checked
@@ -209,7 +209,7 @@ Not checked
 
 - The driving cell is outside the comparison. With the SDC's
   ``sg13g2_buf_4`` on every input, the flat port figures move by up to
-  302 ps (slow), 183 ps (typical) and 116 ps (fast). A timer using the model
+  303 ps (slow), 183 ps (typical) and 116 ps (fast). A timer using the model
   adds the integrator's own driver at the model's pin capacitance (0.244 pF).
 - The forwarded clock's fall, arcs of ``rst_n`` and ``trig`` and arcs to
   clocks other than a port's own are written but not compared. There is no
@@ -225,6 +225,5 @@ Not checked
 Run time
 --------
 
-On the layout of run R10, with two threads on a shared machine,
-``make views`` took 77 s, ``make check-views`` 84 s and
-``make check-views-bad`` 76 s.
+In the release run R16, ``make views check-views`` took 3 min 17 s after
+``make signoff``, at two threads, while a corner report shared the machine.

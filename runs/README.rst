@@ -22,6 +22,7 @@ R12  make signoff, fresh clone (j)          c80ae12      ECO (k)       -0.056   
 R13  closing stage with setup repair (l)    3bb0e40      sign-off      +0.096      0.000      +0.051      0            M4Fil.h  0.87 mm2, 54.6%
 R14  denser Metal4 fill, on R13 (l)         dc72ca3      sign-off      +0.096      0.000      +0.051      0            M4.k     as R13
 R15  Metal4 fill between the two, on R13    d20193c      DRC (m)       as R13      as R13     as R13      0            none     as R13
+R16  release run, make signoff in a clone   d20193c      sign-off      +0.096      0.000      +0.051      0            none     0.87 mm2, 54.6%
 ===  =====================================  ===========  ============  ==========  =========  ==========  ===========  =======  ===============
 
 (a) With ideal clocks, before the tree and hold repair.

@@ -1,31 +1,28 @@
 BIST and scan shift on the final netlist
 ========================================
 
-We ran the memory BIST and the scan shift on R10's final netlist
-(``6_final.v``, 12,292,927 bytes, MD5 ``1c116dc36f0696b8094928f071cb88f7``)
-and its chain report, with the benches of the commit that adds this record.
-R10 is the routed, not yet signed-off layout, and the final database will
-gain one more ECO stage, so these runs are to be repeated on it. Each target
-ran from a folder of links to R10's build (``FLOW_BUILD``) and built in a
-folder of its own (``GATE_BUILD``). Verilator 5.046 built each simulation
-on 3 threads, with standard cells as zero-delay models written from the
-typical Liberty, the kit's functional pad models and the kit's behavioural
-SRAM model. Every run started from a random state with seed 1, and the two
-passing targets were run again with seeds 2 and 3. Other runs shared the
-machine.
+We ran the memory BIST and the scan shift on the final netlist of the
+release run R16 (``6_final.v``, 12,292,431 bytes, MD5
+``9457e6710b46556d7f0a5c24796bbaa4``) and its chain report, as project
+checks of its ``make signoff`` at commit ``d20193c``. Verilator 5.046 built
+each simulation on 3 threads, with standard cells as zero-delay models
+written from the typical Liberty, the kit's functional pad models and the
+kit's behavioural SRAM model. Every run started from a random state with
+seed 1. Other work shared the machine.
 
-=====================  ========================================  =========  ==========
-Target                 Result                                    Make wall  Simulation
-=====================  ========================================  =========  ==========
-``bist-gate``          BENCH PASS, BIST register 0x0100          77 s       2.6 s
-``bist-gate-bad``      BENCH FAIL, BIST register 0x0108          70 s       2.5 s
-``scan-shift``         SCAN SHIFT PASS on all four chains        68 s       0.3 s
-``scan-shift-bad``     SCAN SHIFT FAIL on chains 2 and 3 alone   65 s       0.1 s
-=====================  ========================================  =========  ==========
+=====================  ========================================  ==========
+Target                 Result                                    Simulation
+=====================  ========================================  ==========
+``bist-gate``          BENCH PASS, BIST register 0x0100          2.6 s
+``bist-gate-bad``      BENCH FAIL, BIST register 0x0108          2.7 s
+``scan-shift``         SCAN SHIFT PASS on all four chains        0.2 s
+``scan-shift-bad``     SCAN SHIFT FAIL on chains 2 and 3 alone   0.1 s
+=====================  ========================================  ==========
 
-Both ``-bad`` targets pass by failing in the expected way. The make wall
-time is nearly all Verilator's build of the 12 MB netlist. Seeds 2 and 3
-passed as well (65 to 81 s each).
+Both ``-bad`` targets pass by failing in the expected way. On R10's
+netlist each target took 65 to 81 s of make wall time, nearly all of it
+Verilator's build of the 12 MB netlist, and seeds 2 and 3 passed as well.
+They were not rerun on R16.
 
 Memory BIST
 -----------

@@ -1,67 +1,65 @@
-IR drop and current density at peak load, on R10
+IR drop and current density at peak load, on R16
 =================================================
 
-The core grid of R10's final database (``1ae3515``) was solved for VDD
-and VSS at the power of the peak workload and at 1.25 times that power,
-by ``make ir-em``. Each rail is fed at its five bond pads on TopMetal2, the
-same shapes that sign-off's ``ir`` check feeds, with the kit's sheet and
-cut resistances from the technology LEF and the supply of the typical
-corner, 1.2 V. The currents of the scaled solve then go through the
-current-density check of ``make check-current-density``.
+The core grid of the release layout (run R16, commit ``d20193c``) was
+solved for VDD and VSS at the power of the peak workload and at 1.25 times
+that power, by ``make ir-em`` as a project check of R16's ``make signoff``.
+Each rail is fed at its five bond pads on TopMetal2, the same shapes that
+sign-off's ``ir`` check feeds, with the kit's sheet and cut resistances
+from the technology LEF and the supply of the typical corner, 1.2 V. The
+currents of the scaled solve then go through the current-density check of
+``make check-current-density``.
 
 Workload and power
 ------------------
 
-The power is sign-off's own: the bench run ``test=workload`` on the final
+The power is sign-off's: the bench run ``test=workload`` on the final
 netlist with its parasitics, mode ``func``, corner ``typ_1p20V_25C``. That
 run lasts 3615 us, but only its last 10,000 cycles are the peak workload
 (both lanes in log sweep, FM from the ADC, full-depth AM and full-scale
 output). The bench prints their bounds as ``workload_start_ns`` and
-``workload_end_ns``, and the time before them loads the tables over SPI.
-R10's sign-off averages the activity over the whole run, so its 36.7 mW is
-not peak power.
-
-We ran ``signoff run --only power,ir -j 2`` again in R10's clone, with a
-configuration that includes ``signoff/shannon_dds.toml`` and adds::
+``workload_end_ns``, the time before them loads the tables over SPI, and
+``signoff/shannon_dds.toml`` takes the power over that window::
 
     [power]
     from_ns = "workload_start_ns"
     to_ns = "workload_end_ns"
 
-It took 8 min 43 s and reported::
+R16's sign-off reported::
 
-    PASS  power        5 of 5 items passed, 250 s
+    PASS  power        5 of 5 items passed, 899 s
             note: activity is counted from 3.51376e+06 to 3.61378e+06 ns of the run's 3.61531e+06
-    PASS  ir           2 of 2 items passed, 522 s
-    drop/VDD  0.35283 % (at most 1.6), 4.23 mV at clkbuf_leaf_2_core_clk (795.317, 1024.83)
-    drop/VSS  0.24567 % (at most 1.6), 2.95 mV at clkbuf_7_68_0_core_clk_regs (795.317, 2350.86)
+    PASS  ir           2 of 2 items passed, 1253 s
+    drop/VDD  0.34917 % (at most 1.6), 4.19 mV at clkbuf_leaf_2_core_clk (795.317, 1024.83)
+    drop/VSS  0.24558 % (at most 1.6), 2.95 mV at clkbuf_7_68_0_core_clk_regs (795.317, 2350.86)
 
 We used the whole 100 us window and did not look for a busier part inside
-it.
+it. Averaged over the whole bench run, table loading included, the same
+chip read 36.7 mW (run R10), which is not peak power.
 
-========================  ====================  ======================
-Figure (sign-off)         R10, whole run        R10, workload window
-========================  ====================  ======================
-Window                    0 to 3615.31 us       3513.76 to 3613.78 us
-Power                     36.69 mW              104.99 mW
-In the pads               7.88 mW               31.13 mW
-In the SRAMs              1.15 mW               21.68 mW
-Core grid load            28.81 mW              73.86 mW
-Drop, VDD                 0.177%, 2.12 mV       0.353%, 4.23 mV
-Drop, VSS                 0.142%, 1.70 mV       0.246%, 2.95 mV
-========================  ====================  ======================
+========================  ======================
+Figure (sign-off)         R16, workload window
+========================  ======================
+Window                    3513.76 to 3613.78 us
+Power                     104.98 mW
+In the pads               31.13 mW
+In the SRAMs              21.68 mW
+Core grid load            73.85 mW
+Drop, VDD                 0.349%, 4.19 mV
+Drop, VSS                 0.246%, 2.95 mV
+========================  ======================
 
 Static drop
 -----------
 
 The pads' own power is left out, as in sign-off, so each rail carries
-73.86 mW at peak and 92.32 mW at 1.25 times peak. Our solve at peak agrees
+73.85 mW at peak and 92.3 mW at 1.25 times peak. The solve at peak agrees
 with sign-off's within 0.01 mV.
 
 =====  ==========  ============  ==============  ============  =====  ===================================================
 Rail   Worst, 1x   Worst, 1.25x  Mean, 1.25x     Of 1.2 V      Limit  Worst point at 1.25x (um)
 =====  ==========  ============  ==============  ============  =====  ===================================================
-VDD    4.24 mV     5.30 mV       3.94 mV         0.44%         2%     793.0, 1023.8: rows 21 um east of ``u_sram_sine0``
+VDD    4.19 mV     5.24 mV       3.94 mV         0.44%         2%     793.0, 1023.8: rows 21 um east of ``u_sram_sine0``
 VSS    2.95 mV     3.69 mV       2.60 mV         0.31%         2%     793.7, 2351.6: rows 26 um east of ``u_sram_log0``
 =====  ==========  ============  ==============  ============  =====  ===================================================
 
@@ -76,14 +74,14 @@ y = 2350 um.
 
 .. image:: ir_em_vdd.png
    :width: 300
-   :alt: VDD drop at 1.25 times peak power over the die of R10
+   :alt: VDD drop at 1.25 times peak power over the die of R16
 
 .. image:: ir_em_vss.png
    :width: 300
-   :alt: VSS drop at 1.25 times peak power over the die of R10
+   :alt: VSS drop at 1.25 times peak power over the die of R16
 
 Both maps are drawn by ``make ir-em`` (``scripts/ir_em_picture.py``) from
-R10 at 1.25 times peak power. Each 10 um tile takes the largest drop of
+R16 at 1.25 times peak power. Each 10 um tile takes the largest drop of
 its cell pins, the colours span the core's tiles, the magenta cross is the
 worst point, and the black squares are the rail's bond pads.
 
@@ -116,19 +114,12 @@ ring, 66 um above ``u_sram_hop``.
 Runs
 ----
 
-* ``signoff run`` with the window, as above: 8 min 43 s.
-* ``make ir-em`` on R10's database and that sign-off output
-  (``IR_EM_RUN=R10``): ``ir_em PASS``, in 3 min 29 s to 4 min 13 s over
-  three runs at two threads on a shared machine.
-* ``make ir-em-bad``: the same results with one VDD node 3% low give
-  ``ir_em FAIL`` in 13 s.
-
-``make ir-em`` reads sign-off's report and fails when its power is not
-taken over a window, or when the core power that it solves differs from
-sign-off's. On R10's own sign-off output it ran through and failed for
-the missing window alone (0.22% on VDD at 1.25 times the whole-run power),
-so it needs the window in ``signoff/shannon_dds.toml`` before it can run on
-the output of ``make signoff``.
+* ``make ir-em`` and ``make ir-em-bad`` ran as project checks of R16's
+  ``make signoff``. The first ended ``ir_em PASS``. The second, with one VDD
+  node of the scaled solve 3% low, ended ``ir_em FAIL`` as it should.
+* ``make ir-em`` reads sign-off's report and fails when its power is not
+  taken over a window, or when the core power that it solves differs from
+  sign-off's.
 
 Not checked
 -----------
@@ -136,7 +127,7 @@ Not checked
 * The pads' own current (31.13 mW at peak), the IOVDD and IOVSS grids,
   and the metal inside the pad cells. The sources are ideal at the bond
   pads, so bond wires and package are left out too.
-* Segments inside cell, macro and pad pins (700,745 of them) are not
+* Segments inside cell, macro and pad pins (700,774 of them) are not
   judged for current density. The largest, 19.45 mA, is where the bond
   pad of ``pad_vss_west_0`` meets its pad cell, and carries that pad's
   share of the rail's current.
