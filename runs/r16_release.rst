@@ -110,9 +110,9 @@ project checks         25.0
 total                  192.4     02:50 to 06:02
 =====================  ========  ==========================================
 
-For its first 40 minutes a ``signoff run --only drc`` of the fill trial R15
-shared the machine at 4 cores, which slowed synthesis and the first part of
-detailed routing against R12 (9.5 and 46 minutes).
+For its first 36 minutes a ``signoff run --only drc`` of the fill trial R15
+shared the machine at 4 cores, which slowed synthesis and the first 14
+minutes of detailed routing against R12 (9.5 and 46 minutes).
 
 Project checks
 --------------
