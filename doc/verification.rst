@@ -24,7 +24,7 @@ Run                Covers                                                       
 ``test=hop``       list hops by DWELL and by ``trig``, FSK by the ``trig`` level                                                            200,479  1.30
 ``test=modint``    internal oscillator as FM, PM and AM source, alone and together                                                          231,029  1.71
 ``test=modext``    ADC as FM, PM and AM source, and a second run soon after a stop                                                          232,719  1.59
-``test=spi``       every register, the table window on every table, frames cut short and back to back, aliases above 0x3F                   868,177  5.77
+``test=spi``       every register, the table window on every table, frames cut short and back to back, no alias above 0x3F                 868,177  5.77
 ``test=resets``    each reset alone and together, at the minimum length, from random state, in mid-traffic and in each cycle of a transfer  295,822  2.15
 ``test=slip``      ``adc_clk`` 1.5% fast and slow, discards and repeats                                                                     188,792  1.47
 ``test=bist``      BIST pass, start rejected while running, table and RUN writes rejected during BIST                                       57,937   0.44
