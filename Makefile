@@ -194,7 +194,7 @@ SIGNOFF_CORES ?= 8
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CORE_FILES = rtl/interp_coef_pkg.sv $(filter-out rtl/interp_coef_pkg.sv rtl/shannon_dds.sv,$(RTL_FILES))
 
-.PHONY: bench datapath datapath-bad early coefficients ci
+.PHONY: bench datapath datapath-bad interp-unit interp-unit-bad early coefficients ci
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/bench
@@ -226,13 +226,39 @@ datapath-bad:
 	$(call datapath_run,$(patsubst rtl/%,build/datapath_bad_rtl/rtl/%,$(CORE_FILES)),datapath_bad)
 	grep -q 'BENCH FAIL' build/datapath_bad.log
 
+INTERP_UNIT_FILES = rtl/interp_coef_pkg.sv rtl/fifo_reader.sv rtl/polyphase_interp.sv
+
+# Runs the FIFO reader and interpolator unit bench on the sources that $(1) names, in build/$(2).
+define interp_unit_run
+rm -rf build/$(2)
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	--Mdir build/$(2) --top-module interp_unit_tb $(1) tb/interp_unit_tb.sv \
+	> build/$(2).build.log 2>&1 || { tail -20 build/$(2).build.log; exit 1; }
+build/$(2)/Vinterp_unit_tb > build/$(2).log 2>&1 || true
+tail -6 build/$(2).log
+endef
+
+interp-unit:
+	$(call interp_unit_run,$(INTERP_UNIT_FILES),interp_unit)
+	grep -q '^BENCH PASS$$' build/interp_unit.log
+	! grep -q 'BENCH FAIL' build/interp_unit.log
+
+# The unit bench must fail on a copy of the RTL in which the start edge leaves the warm-up flag set.
+interp-unit-bad:
+	rm -rf build/interp_unit_bad_rtl
+	mkdir -p build/interp_unit_bad_rtl
+	cp -r rtl build/interp_unit_bad_rtl/rtl
+	patch -s -d build/interp_unit_bad_rtl -p1 < tests/cases/mutant_fifo_reader_start.patch
+	$(call interp_unit_run,$(patsubst rtl/%,build/interp_unit_bad_rtl/rtl/%,$(INTERP_UNIT_FILES)),interp_unit_bad)
+	grep -q 'BENCH FAIL' build/interp_unit_bad.log
+
 early: $(FLOW_BUILD)/3_2_detail_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $< -j $(SIGNOFF_CORES) --out build/signoff/early
 
 coefficients:
 	/usr/bin/python3 scripts/gen_interp_coef.py --taps $(TAPS) --output rtl/interp_coef_pkg.sv
 
-ci: bench datapath datapath-bad place check-floorplan check-floorplan-bad early reset-four-state reset-four-state-bad
+ci: bench datapath datapath-bad interp-unit interp-unit-bad place check-floorplan check-floorplan-bad early reset-four-state reset-four-state-bad
 
 # Runs a script of one's own in the flow's environment, e.g. make flow-script SCRIPT=query.tcl
 .PHONY: flow-script

@@ -53,6 +53,22 @@ the core executes an arming write, a case whose outcome the interface
 specification leaves free. No test from the pins can expect either outcome
 there.
 
+The unit bench ``tb/interp_unit_tb.sv`` (``make interp-unit``) kills this
+survivor. It drives ``fifo_reader`` and ``polyphase_interp`` directly from a
+FIFO model whose writer moves between one sample in 3 and one in 5 cycles,
+and checks every read, discard and repeat, the read register and both
+modulation values against the slot rules and the interpolator formula of
+the specification. Six of its nine runs start at the edge after the previous
+stop, while the stopped run's products are still in the multiplier
+registers, and the modulation values must then stay 0 until ``S + 3``. In
+this bench's run on the RTL it checked 867 reads, 44 discards, 24 repeats
+and 3,508 modulation values. ``make interp-unit-bad`` applies
+``tests/cases/mutant_fifo_reader_start.patch``, which is the survivor
+written out, to a copy of the RTL, and the bench then fails at ``S + 1`` of
+each of those six runs. The faults check plants the same patch as
+``interp_warm_up_kept`` and catches it. The mutants check counts only the
+top-level bench, so it still lists the mutant as a survivor.
+
 What the runs do not cover
 --------------------------
 

@@ -78,6 +78,13 @@ patch = "tests/cases/datapath_bad_sample_load.patch"
 command = "make -s datapath"
 says = "BENCH FAIL"
 
+# The start edge must clear the interpolator's warm-up flag, which no test from the pins can see.
+[[fault]]
+name = "interp_warm_up_kept"
+patch = "tests/cases/mutant_fifo_reader_start.patch"
+command = "make -s interp-unit"
+says = "BENCH FAIL"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
