@@ -9,6 +9,9 @@ every SPI word crosses into the core as a request that the core
 acknowledges. The function behind the registers is given in the
 Shannon-DDS specification.
 
+This specification covers revisions A and B. They differ only in the ID
+value and in CTRL.TRIGPOL, which revision B adds.
+
 Ports
 -----
 
@@ -141,7 +144,8 @@ access types are:
 =======  ===========  ======  ======  =========================================
 Address  Name         Access  Reset   Content
 =======  ===========  ======  ======  =========================================
-0x00     ID           R       0xDD51  chip identifier
+0x00     ID           R       0xDD52  chip identifier, revision in [7:0],
+                                      0xDD51 in revision A
 0x01     CTRL         RW      0x0000  run control and modes (below)
 0x02     STATUS       R, W1C  0x0000  state and sticky flags (below)
 0x03     BIST         R, W    0x0000  start, done and fail bits (below)
@@ -193,8 +197,15 @@ Bits   Field     Meaning
 9:8    FMSRC     FM source (0 off, 1 oscillator, 2 ADC, 3 off)
 11:10  PMSRC     PM source, coded as FMSRC
 13:12  AMSRC     AM source, coded as FMSRC
-15:14  none      read 0
+14     TRIGPOL   revision B only, 1 makes ``trig`` active low with the falling
+                 edge as its active edge
+15     none      reads 0
 =====  ========  =============================================================
+
+A ``trig`` edge in this specification is its active edge, which is the
+rising edge with TRIGPOL 0 and the falling edge with TRIGPOL 1. The
+specification (Trigger polarity) gives the edge rule. In revision A bit 14
+ignores writes and reads 0.
 
 A run never ends by itself. With ENDMODE hold the engine stays in the run
 at a constant frequency, and RUN reads 1 until the host stops it.
@@ -316,9 +327,10 @@ BIST start while the engine runs    The start is dropped and BISTREJ is set.
 or is armed, or while a BIST runs   The running work is not disturbed.
 (BUSY reads 1)
 Write setting RUN or ARM during     The write is dropped, RUNREJ is set and
-BIST                                the other CTRL fields keep their value.
+BIST                                the other CTRL fields, TRIGPOL included,
+                                    keep their value.
 Write of CTRL with RUN and ARM      Accepted. It sets the mode fields and
-clear during BIST                   leaves the BIST running.
+clear during BIST                   TRIGPOL and leaves the BIST running.
 ``trig`` edge during BIST           Ignored.
 ``trig`` edge while stopped and     Ignored.
 not armed
@@ -352,6 +364,22 @@ write                               stage samples up to two edges before the
                                     run or be ignored. The order is free,
                                     since the host cannot see that edge.
                                     Later edges start the run.
+Write of CTRL that changes TRIGPOL  No edge is seen. A write of ARM that
+while ``trig`` is steady            also changes TRIGPOL leaves the engine
+(revision B)                        armed and starts no run, at either level
+                                    of ``trig`` and whether or not the
+                                    engine was armed before. A write of RUN
+                                    that changes TRIGPOL during a list run
+                                    with LISTTRIG gives no list step.
+Change of ``trig`` against a write  A change that the first synchronizer
+that changes TRIGPOL (revision B)   stage samples at the edge before the
+                                    core executes the write, or later, is
+                                    judged with the new polarity, and an
+                                    earlier one with the old. It starts an
+                                    armed run or steps a list if it is an
+                                    active edge under that polarity. The
+                                    order is free, since the host cannot
+                                    see these edges.
 Configuration write during a run    Accepted. It takes effect within a few
                                     cycles, at a sample that is not
                                     specified (specification, Run control).

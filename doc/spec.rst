@@ -13,6 +13,10 @@ cells did not allow for a kit without a full adder cell (see Core width).
 The ports, pads, SPI framing and register map are given in the interface
 specification.
 
+Release 1.0 is revision A. Revision B is a metal-only change of it that adds
+the trigger polarity bit CTRL.TRIGPOL (see `Trigger polarity`_) and reads its
+own ID. The two revisions are otherwise the same.
+
 Conventions
 -----------
 
@@ -37,9 +41,9 @@ A run starts at the start edge ``S``:
 * Writing CTRL with RUN set starts a run at the edge after the core executes
   the write. The host cannot see that edge to the cycle.
 * Writing CTRL with ARM set and RUN clear arms the engine. The run then
-  starts on the next rising edge of ``trig``. If the first edge that samples
-  ``trig`` high is ``t``, then ``S = t + 3``. ``trig`` must stay high and
-  then low for at least two ``clk`` periods each.
+  starts on the next active edge of ``trig``. If the first edge that samples
+  ``trig`` at its active level is ``t``, then ``S = t + 3``. ``trig`` must
+  stay active and then inactive for at least two ``clk`` periods each.
 
 A run stops at the edge at which the core executes a write of CTRL with RUN
 clear, or at a core reset. ARM in the same write arms the engine again.
@@ -51,6 +55,24 @@ host must change them only while the engine is stopped.
 While the engine runs, every table is read every cycle, whatever the mode,
 so that the supply current does not depend on the mode. This is also the
 peak workload's condition.
+
+Trigger polarity
+~~~~~~~~~~~~~~~~
+
+In revision A ``trig`` is active high and its active edge is the rising
+edge. Revision B adds CTRL.TRIGPOL. At 0, its reset value, ``trig`` acts as
+in revision A. At 1 the low level is active and the falling edge is the
+active edge, for the start of an armed run, the list step and the FSK key
+alike. ``rst_n`` and a core soft reset clear TRIGPOL.
+
+The edge detector keeps the synchronized level ``y`` of ``trig`` as it comes
+from the pad and applies the TRIGPOL value ``P`` that the core holds to both
+the present and the previous sample. The active level is ``y[e] xor P``,
+and an active edge is seen at edge ``e`` when ``y[e] xor P`` is 1 and
+``y[e-1] xor P`` is 0. A write that changes TRIGPOL is therefore never an
+edge by itself, whatever the level of ``trig``. The FSK key is the active
+level, so a change of TRIGPOL during an FSK run swaps the key at a sample
+that is not specified, like any configuration write during a run.
 
 Frequency source
 ----------------
@@ -123,8 +145,8 @@ each hop it becomes LIST.FIRST if it equals LIST.LAST, and
 
 * With CTRL.LISTTRIG clear, each entry lasts DWELL samples. A DWELL below 4
   acts as 4.
-* With CTRL.LISTTRIG set, the index advances once for each rising edge of
-  ``trig``. If the first edge that samples ``trig`` high is ``t``, the new
+* With CTRL.LISTTRIG set, the index advances once for each active edge of
+  ``trig``. If the first edge that samples ``trig`` active is ``t``, the new
   index holds from the sample ``n`` with ``T[n] = t + 9`` on (``T`` is defined
   in `Phase unit`_). Trigger edges at least 4 cycles apart are each counted.
   DWELL is not used.
@@ -133,8 +155,9 @@ FSK
 ~~~
 
 With FMODE 3 the key is the level of ``trig``. Sample ``n`` uses
-``hop[FSK.B]`` if the first synchronizer stage sampled ``trig`` high at edge
-``T[n] - 7``, and ``hop[FSK.A]`` otherwise. Both lanes use the same entry.
+``hop[FSK.B]`` if the first synchronizer stage sampled ``trig`` at its active
+level (low with TRIGPOL set) at edge ``T[n] - 7``, and ``hop[FSK.A]``
+otherwise. Both lanes use the same entry.
 
 The hop unit keeps the entries for the current and the next key in
 registers, so a hop takes effect a fixed number of cycles after its key.
