@@ -33,8 +33,42 @@ proc union_area {boxes} {
   return $area
 }
 
+proc give_up {message} {
+  puts $message
+  puts "utilization FAIL"
+  exit 1
+}
+
+# USED SPARES
+# Spares that a metal fix wired into the logic, by instance in column spare of the ECO's list, count as logic.
+set used [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set list_path $::env(SPARES_USED)
+  if {[catch {open $list_path} file]} {
+    give_up "cannot read the used spares: $file"
+  }
+  set lines [split [string trimright [read $file] \n] \n]
+  close $file
+  set header [split [lindex $lines 0] \t]
+  set name_column [lsearch -exact $header spare]
+  if {$name_column < 0} {
+    give_up "$list_path has no column spare"
+  }
+  foreach line [lrange $lines 1 end] {
+    set fields [split $line \t]
+    if {[llength $fields] != [llength $header]} {
+      give_up "unparsed line in $list_path: $line"
+    }
+    set name [lindex $fields $name_column]
+    if {[$block findInst $name] eq "NULL"} {
+      give_up "used spare $name is not in the database"
+    }
+    dict set used $name 1
+  }
+}
+
 # STANDARD CELLS
-# Logic, clock and repair cells count. Fillers, decaps, tap cells and the spare groups do not.
+# Logic, clock and repair cells count. Fillers, decaps, tap cells and the unused spares do not.
 set cell_count 0
 set cell_area 0.0
 set macro_area 0.0
@@ -63,7 +97,7 @@ foreach inst [$block getInsts] {
   if {[string match sg13g2_decap_* $master_name] || [string match sg13g2_fill_* $master_name]} {
     continue
   }
-  if {[regexp {(^|[./])spare_[0-9]+_} [$inst getName]]} {
+  if {[regexp {(^|[./])spare_[0-9]+_} [$inst getName]] && ![dict exists $used [$inst getName]]} {
     continue
   }
   incr cell_count
@@ -83,6 +117,9 @@ foreach row [$block getRows] {
 # RESULT
 set limit $::env(UTILIZATION_LIMIT)
 set target $::env(UTILIZATION_TARGET)
+if {[dict size $used] > 0} {
+  puts "used spares        [dict size $used] from $list_path, counted as logic"
+}
 puts [format "standard cells     %d cells, %.0f um2" $cell_count $cell_area]
 puts [format "core               %.0f um2" $core_area]
 puts [format "SRAMs with halo    %.0f um2 (%d macros)" $macro_footprint [llength $keep_outs]]

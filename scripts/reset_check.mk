@@ -5,7 +5,7 @@
 # ---------------------------------------------------------------------------
 
 NETLIST ?= $(FLOW_BUILD)/1_2_yosys.v
-RESET_BUILD = build/reset_check
+RESET_BUILD ?= build/reset_check
 RESET_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 RESET_MODELS = $(RESET_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(RESET_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
@@ -17,6 +17,10 @@ RESET_MODELS = $(RESET_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(RESET_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 RESET_BAD_CASE = tests/cases/reset_bist_phase_no_reset.sed
 
+# A netlist after a metal fix also has the spare flops that the fix used checked,
+# from the ECO's list in SPARES_USED.
+SPARES_USED ?=
+
 # Runs the check on netlist $(1) in $(RESET_BUILD)/$(2). The kit models make
 # Icarus print one "sorry" line per conditional timing arc, so the build log
 # is shown without them.
@@ -24,7 +28,7 @@ define reset_check_run
 rm -rf $(RESET_BUILD)/$(2)
 mkdir -p $(RESET_BUILD)/$(2)
 $(PYTHON_EXE) scripts/reset_control_flops.py $(1) $(RESET_BUILD)/$(2)/control_checks.svh \
-	$(RESET_BUILD)/$(2)/excluded.txt > $(RESET_BUILD)/$(2)/select.log 2>&1 \
+	$(RESET_BUILD)/$(2)/excluded.txt $(if $(SPARES_USED),--used-spares $(SPARES_USED)) > $(RESET_BUILD)/$(2)/select.log 2>&1 \
 	|| { cat $(RESET_BUILD)/$(2)/select.log; exit 1; }
 cat $(RESET_BUILD)/$(2)/select.log
 timeout 300 iverilog -g2012 -DFUNCTIONAL -I $(RESET_BUILD)/$(2) -s reset_four_state_tb \

@@ -1,4 +1,5 @@
 import argparse
+import csv
 import re
 import sys
 from collections import Counter
@@ -163,11 +164,30 @@ def read_instances(path):
             yield found.group(1), found.group(2), text
 
 
+def read_used_flops(path):
+    """Instance and master of every flop in a metal fix's list of used spares."""
+    flops = {}
+    with open(path, newline="") as table:
+        rows = csv.reader(table, delimiter="\t")
+        header = next(rows, [])
+        if "spare" not in header or "cell" not in header:
+            raise ValueError(f"{path} has no columns spare and cell")
+        for row in rows:
+            if len(row) != len(header):
+                line = "\t".join(row)
+                raise ValueError(f"unparsed line in {path}: {line}")
+            fields = dict(zip(header, row))
+            if STORAGE_MASTER.match(fields["cell"]):
+                flops[fields["spare"]] = fields["cell"]
+    return flops
+
+
 def main():
     parser = argparse.ArgumentParser(description="Selects the control flops for the four-state reset check.")
     parser.add_argument("netlist")
     parser.add_argument("checks", help="task check_control for the testbench")
     parser.add_argument("excluded", help="list of the registers left out")
+    parser.add_argument("--used-spares", help="spares that a metal fix wired into the logic, as the ECO lists them")
     arguments = parser.parse_args()
     netlist = arguments.netlist
     checks_path = arguments.checks
@@ -177,6 +197,19 @@ def main():
     checks = []
     excluded = Counter()
     srams = 0
+
+    # USED SPARE FLOPS
+    # A register added by a metal fix sits in a spare flop, whose name tells nothing of its function.
+    # Every spare flop that the fix used holds state, so each is checked as a control flop.
+    used_flops = {}
+    if arguments.used_spares:
+        try:
+            used_flops = read_used_flops(arguments.used_spares)
+        except (OSError, ValueError) as error:
+            print(error)
+            print("RESET CHECK FAIL")
+            sys.exit(1)
+    used_found = set()
 
     # SELECTION
     # Synthesis leaves the odd flop with a numbered name. Its output net still
@@ -188,6 +221,17 @@ def main():
                 checks.append((reference(instance) + "." + pin, instance.lstrip("\\") + "/" + pin))
             continue
         if not STORAGE_MASTER.match(master):
+            continue
+        if instance in used_flops:
+            if master != used_flops[instance]:
+                print(f"used spare {instance} is {master} in the netlist and {used_flops[instance]} in the list")
+                print("RESET CHECK FAIL")
+                sys.exit(1)
+            q_net = Q_PIN.search(text)
+            q_name = q_net.group(1) if q_net else "open"
+            print(f"used spare {instance} ({master}, Q {q_name}) checked as a control flop")
+            used_found.add(instance)
+            checks.append((reference(instance) + ".Q", instance))
             continue
         name = instance
         if ANONYMOUS.match(instance):
@@ -209,7 +253,9 @@ def main():
         print(f"pattern {pattern} matches no flop")
     if srams != 6:
         print(f"found {srams} SRAM macros, expected 6")
-    if unused or srams != 6:
+    for instance in sorted(set(used_flops) - used_found):
+        print(f"used spare {instance} is not a flop of the netlist")
+    if unused or srams != 6 or used_found != set(used_flops):
         print("RESET CHECK FAIL")
         sys.exit(1)
 
@@ -223,8 +269,10 @@ def main():
         for register in sorted(excluded):
             output.write(f"{register} {excluded[register]}\n")
 
-    print(f"{len(patterns)} patterns select {len(checks) - 7 * srams} flop and latch bits, "
+    print(f"{len(patterns)} patterns select {len(checks) - 7 * srams - len(used_found)} flop and latch bits, "
           f"with {7 * srams} SRAM control pins")
+    if used_flops:
+        print(f"used spare flops from {arguments.used_spares}: {len(used_found)} checked as well")
     print(f"{sum(excluded.values())} flop bits in {len(excluded)} registers excluded as datapath, see {excluded_path}")
 
 
