@@ -89,3 +89,68 @@ whose test is a layout figure. Every figure below is from run R16.
 * R9: the spare groups stand on a 140 um grid with points moved out of the
   SRAM keep-outs, and ``make check-spares`` finds every cell within 130 um
   of a group on the final layout.
+
+Revision B plan
+---------------
+
+Revision B adds CTRL.TRIGPOL and a new ID as a metal-only change on the final
+database of revision A (specification, Trigger polarity). Its plan was
+reviewed in the same way and gave E1 to E5.
+
+========  ==================================================  ========  ============================================  ==============================================
+Finding   Failing case                                        Severity  Fix or reason for none                        Covering test or run
+========  ==================================================  ========  ============================================  ==============================================
+E1        With ``trig`` resting low, one CTRL write of ARM    high      The edge detector compares the raw            ``test=trigpol``: TRIGPOL written while armed
+          and TRIGPOL flips the polarized level while the               synchronized levels and applies TRIGPOL to    and during a list run, with ``trig`` steady
+          edge register holds 0, so a run starts with no                both samples, with one more XOR2. The         high and low, starts no run and steps no list,
+          edge at the pin. The same write during a list run             polarized present level alone is the FSK      against the model. The run fails on a copy of
+          with LISTTRIG steps the list.                                 key.                                          the RTL with the E1 edge detector.
+E2        Copying the fan-in cones of the changed registers   high      A script edits revision A's database at nets  The revision B release run (run record R18):
+          takes the whole read mux and the list logic, far              found by query: two XOR2, a spare scan flop   the spare count before routing, each used
+          more spares than the nearby groups hold, because              with a MUX2 hold, one address decode and a    spare with its distance, and equiv and rtl on
+          synthesis folded the ID constant into the read                MUX2 on each changed read-data bit, twelve    revision B.
+          mux.                                                          spares in all. Usable spares near the
+                                                                        register file are counted before routing,
+                                                                        and equiv holds the result to revision B's
+                                                                        resynthesized netlist.
+E3        The flow's ECO procedures destroy the whole wire    high      New wiring is spliced into revision A's DEF,  The revision B release run (run record R18):
+          of each changed net, route up to Metal5 and insert            with every unchanged net held as special      the frozen check with base_layers and Metal4
+          antenna diodes, so the frozen check fails on the              wiring, and new and short changed nets are    and above held, and the GDS layer comparison
+          held layers and on base_layers.                               routed on Metal1 to Metal3. The long          listing only Metal1 to Metal3, Via1 and Via2.
+                                                                        ``trig_level`` wire is kept (see below). An
+                                                                        antenna is cured by a layer change, not a
+                                                                        diode, and fill is cleared only along the
+                                                                        new wires.
+E4        The spare check finds spares by name and fails any  medium    The ECO writes the list of the spares that    ``make own-checks-revb`` with that list
+          input that no tie holds, and it counts used spares            it used. Revision B's checks judge only the   (``spares``, ``utilization``, and
+          as spares. The four-state reset check selects                 unused spares, count the used ones as logic   ``reset-four-state`` with its bad case) in the
+          flops by RTL name and misses the TRIGPOL flop.                and add every used spare flop to the reset    revision B release run (run record R18).
+                                                                        check.
+E5        The mask list compares revision B with a rebuilt    medium    A digest of each layer of release 1.0's GDS   The record of release 1.1, the revision B
+          revision A GDS, which can differ from what the                was recorded from run R16 before the GDS      release run (run record R18).
+          foundry received (seal ring, streaming, fill after            stage changed. A rebuilt revision A GDS
+          the DEF).                                                     serves as the baseline only if every layer
+                                                                        matches (``make gds-layers``, seen to fail
+                                                                        by ``make gds-layers-bad``).
+========  ==================================================  ========  ============================================  ==============================================
+
+The trig level wire
+~~~~~~~~~~~~~~~~~~~
+
+The implementation departs from the wording of the plan on where the E1 fix
+meets the kept ``trig_level`` wire. In the netlist of revision A,
+``u_core.trig_level`` is the synchronizer output. A short branch takes it to
+the level buffer that feeds the FSK key and the edge gate, and a long wire
+with a piece of Metal4 takes it to the D pin of ``trig_last``. Because
+``trig_last`` must keep the raw level (E1), the new XOR2 is placed between
+the synchronizer output and the level buffer:
+
+* The long wire stays on the synchronizer output and still carries the raw
+  level to ``trig_last``.
+* The short branch to the level buffer is cut.
+* The XOR2 output reaches the buffer over a new short net
+  (``eco_trig_level``).
+
+The net named ``u_core.trig_level`` in the layout of revision B therefore
+carries the raw level, which the RTL of revision B calls ``trig_sync``. The
+polarized level that the RTL calls ``trig_level`` is the new short net.

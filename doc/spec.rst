@@ -800,6 +800,20 @@ All flops are rising-edge, so no chain changes clock edge. The chains are
 listed in ``reports/scan_chains.rpt`` of the flow's build folder, and
 ``make scan-shift`` flushes all four through the final netlist.
 
+Revision B keeps the chains of revision A, with the same flops in the same
+order. The TRIGPOL flop is the spare scan flop that the ECO wires into the
+register file, and it is not stitched into a chain. Its scan input and scan
+enable keep their tie, so it works as a functional register in shift and
+capture too, and no pattern can load or observe it. Its function is covered
+by the functional testbench (``test=trigpol``).
+
+* The scan input of ``cmd_wdata[7]`` sat on the synchronized ``trig`` level
+  behind the level buffer, which revision B feeds from the new XOR2. It is
+  moved to the synchronizer output ahead of the XOR2, so the chain keeps its
+  order and does not depend on TRIGPOL.
+* ``make own-checks-revb`` runs the scan shift on revision B's final netlist
+  with revision A's chain report.
+
 Spares and decap
 ----------------
 

@@ -24,7 +24,7 @@ Run                Covers                                                       
 ``test=hop``       list hops by DWELL and by ``trig``, FSK by the ``trig`` level                                                            200,479  1.30
 ``test=modint``    internal oscillator as FM, PM and AM source, alone and together                                                          231,029  1.71
 ``test=modext``    ADC as FM, PM and AM source, and a second run soon after a stop                                                          232,719  1.59
-``test=spi``       every register, the table window on every table, frames cut short and back to back, no alias above 0x3F                 868,177  5.77
+``test=spi``       every register, the table window on every table, frames cut short and back to back, no alias above 0x3F                  868,177  5.77
 ``test=resets``    each reset alone and together, at the minimum length, from random state, in mid-traffic and in each cycle of a transfer  295,822  2.15
 ``test=slip``      ``adc_clk`` 1.5% fast and slow, discards and repeats                                                                     188,792  1.47
 ``test=bist``      BIST pass, start rejected while running, table and RUN writes rejected during BIST                                       57,937   0.44
@@ -81,18 +81,26 @@ What the runs do not cover
   during a run, RATE of -2^47, SPI slower than 20 MHz.
 * In test mode the DAC words are not compared with the model, only the
   ``dac_clk`` timing.
+* In revision B, a ``trig`` change in the cycles around a write that
+  changes TRIGPOL, whose outcome the interface specification leaves free.
 
 Planted faults
 --------------
 
-``signoff``'s faults check plants three patches from ``tests/cases/`` in a
-copy of the project, and in run R16 each was caught:
+``signoff``'s faults check plants four patches from ``tests/cases/`` in a
+copy of the project. Run R16 planted the first three, and each was caught:
 
 * A logical shift in the output stage's offset add fails ``test=linear``.
 * Lane phase registers with an asynchronous reset trip the SRAM wrappers'
   pin hold assertion in ``test=resets`` (sine0), which is the check for an
   asynchronous reset moving an enabled SRAM's pins.
 * A FIFO read register that skips samples fails the datapath bench.
+
+The fourth, ``interp_warm_up_kept``, came after the release with the unit
+bench of the interpolator (see Mutants). It plants the surviving mutant and
+expects ``make interp-unit`` to fail, and a faults run after R16 caught it.
+Revision B's configuration plants the same four, and it rebuilds the patched
+copy of revision B (``make revb-sources``) before each bench fault.
 
 Coverage and gate-level simulation
 ----------------------------------
@@ -148,3 +156,75 @@ and no separate flat-timing script exists.
 The pad table of the integration notes is generated, not checked. Its
 generator refuses a pad list that it cannot parse, and ``make pad-table-bad``
 shows it refusing one.
+
+Revision B
+----------
+
+Revision B's testbench is revision A's with ``eco/revision_b_bench.patch``
+applied, which adds CTRL.TRIGPOL and the new ID to the bench and the model.
+``make revb-sources`` applies it with the RTL patch to a copy in
+``build/revb/src``, and ``make bench-revb`` runs the twelve runs of
+``eco/design.json`` in CI as well as in sign-off. They are the eleven above
+and one more:
+
+================  ==========================================================  =======  =======
+Run               Covers                                                      Cycles   Seconds
+================  ==========================================================  =======  =======
+``test=trigpol``  TRIGPOL read-back, starts on a rising and on a falling      29,319   0.194
+                  edge, TRIGPOL written by an arming write and while armed
+                  at both levels of ``trig`` with no start, written during a
+                  list run with ``trig`` steady high and low with no step,
+                  FSK keyed by ``trig`` low, TRIGPOL cleared by ``rst_n``
+                  and by a core soft reset
+================  ==========================================================  =======  =======
+
+The figures are from ``make bench-revb`` at commit ``918dab0``. In that run
+``test=trigpol`` checked 32,830 DAC words, the eleven runs of revision A
+passed with the same cycle counts as in run R16, and all twelve took 17.7 s
+of simulation.
+
+The new run fails on revision A's RTL at the first read of ID, and on a copy
+of the RTL with the edge detector of finding E1 (Design review, Revision B
+plan) at a run that starts with no edge at the pin. In the bench runs of
+run record R17 the first errors were::
+
+   read of 00 word 0: expected dd52, seen dd51
+   DAC cycle 13220 sample 616: expected lane0 1f57 lane1 1f57, seen lane0 326d lane1 326d
+
+Revision B's project checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-revb`` runs ``signoff`` on ``signoff/shannon_dds_revb.toml``
+and then ``make own-checks-revb``, which runs every check of the table above
+on revision B's final layout (``build/revb/flow/7_final.*``) and its sign-off
+results, with its summary in ``build/signoff/revb_own``. The ECO's list of
+used spares (``spares_used.tsv``) reaches the checks that count spares, and
+a check that cannot read it fails. The checks differ from revision A's as
+follows.
+
+=====================  ==============================================================================
+Check                  In revision B
+=====================  ==============================================================================
+``spares``             Ties, area, group contents and the 150 um reach are judged on the unused
+                       spares alone. Used spares count as standard cells, and each of their inputs
+                       must have a driver. A group that gave cells to the ECO is listed with what it
+                       keeps instead of failing the contents rule.
+``utilization``        Used spares count as standard cells.
+``reset-four-state``   Every used spare flop is checked as a control flop besides the flops selected
+                       by register name, which covers the TRIGPOL flop. The bad inputs are revision
+                       A's and a copy with the reset of every used spare flop tied off, in which
+                       each of those flops must be reported unknown.
+``scan-shift``         Revision B's final netlist with revision A's chain report. The TRIGPOL flop
+                       is in no chain and is covered by ``test=trigpol`` alone.
+``bist-gate``          Revision B's final netlist with the patched bench and model.
+``datapath``           Revision B's RTL copy.
+``check-floorplan``    Revision A's placed database, because a metal-only change moves no cell,
+                       macro or pin.
+``gds-check``          Revision B's GDS against its own DEF.
+``check-views``        Views in ``build/revb/views`` (Hand-off views, Revision B).
+=====================  ==============================================================================
+
+The other checks run unchanged on revision B's database, DEF and sign-off
+results. The coverage, mutants and gate-level runs of revision B, and every
+figure of its own checks, come from the revision B release run (run record
+R18).
