@@ -138,7 +138,6 @@ if {[pin_net $hold_nand A] ne $ctrl_accept_n || [pin_net $hold_nand B] ne [pin_n
   fail "CTRL load enable not found on cfg_listtrig"
 }
 set write_data_14 [pin_net [register {u_core.u_regs.cmd_wdata\[14\]$_DFFE_PP_}] Q]
-set core_reset [pin_net $listtrig RESET_B]
 
 # READ DATA
 foreach bit {0 1 14} {
@@ -150,7 +149,12 @@ if {[[driver $tie_high] getMaster] ne [[ord::get_db] findMaster sg13g2_tiehi]} {
   fail "rdata\[1\] has no tie-high on RESET_B"
 }
 
-# Address decode of the read mux: addr[6:4], addr[3:2], addr[1:0] == 00 and == 01.
+# Address decode
+# The write decode of CTRL lies on the paths from cmd_addr into the run control, which hold
+# the least setup margin of the block, so the patch loads none of its nets. It takes the read
+# mux's own copies instead: addr == 1 from the buffer that feeds the read mux, and
+# addr[6:4] == 0 with addr[1:0] == 0 from the read mux's NAND2. Only addr[3:2] is decoded anew,
+# from the flops themselves.
 foreach bit {0 1 2 3 4 5 6} {
   set address($bit) [pin_net [register "u_core.u_regs.cmd_addr\\\[$bit\\\]\$_DFFE_PP_"] Q]
 }
@@ -159,31 +163,55 @@ set middle_zero [output_net [gate sg13g2_nor2_* [list A $address(2) B $address(3
 set low_id [output_net [gate sg13g2_nor2_* [list A $address(0) B $address(1)]]]
 set low_ctrl [output_net [gate sg13g2_nor2b_* [list A $address(1) B_N $address(0)]]]
 
-# read_en = exec & ~cmd_write, with exec = NOR4(table_wait, ~cmd_valid) and its inverse beside it.
+proc inverse {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_inv_* [[$inst getMaster] getName]]} {
+      lappend found [output_net $inst]
+    }
+  }
+  if {[llength $found] != 1} {
+    fail "[llength $found] inverters on [$net getName]"
+  }
+  return [lindex $found 0]
+}
+
+# A gate of two inputs on the two nets, in either order.
+proc gate2 {pattern first second} {
+  foreach order [list [list A $first B $second] [list A $second B $first]] {
+    if {![catch {gate $pattern $order} inst]} {
+      return $inst
+    }
+  }
+  fail "no gate $pattern on [$first getName] and [$second getName]"
+}
+
+set low_ctrl_middle [output_net [gate2 sg13g2_nor2_* [inverse $middle_zero] [inverse $low_ctrl]]]
+set address_ctrl [output_net [gate2 sg13g2_nor2_* [inverse $high_zero] [inverse $low_ctrl_middle]]]
+set address_ctrl_read ""
+foreach iterm [$address_ctrl getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    set address_ctrl_read [output_net $inst]
+  }
+}
+if {$address_ctrl_read eq ""} {
+  fail "no buffered copy of the CTRL address decode"
+}
+set high_low_id_n [output_net [gate2 sg13g2_nand2_* $high_zero $low_id]]
+
+# exec & ~table_read, where table_read is the D input of table_wait[0] and exec is NOR4 of the
+# table wait bits and ~cmd_valid. With addr 0 or 1, table_read is 0.
 set table_wait_2 [pin_net [register {u_core.u_regs.table_wait\[2\]$_DFF_PN0_}] Q]
-set table_wait_0 [pin_net [register {u_core.u_regs.table_wait\[0\]$_DFF_PN0_}] Q]
+set table_wait_0_flop [register {u_core.u_regs.table_wait\[0\]$_DFF_PN0_}]
+set table_wait_0 [pin_net $table_wait_0_flop Q]
 set table_wait_1 [pin_net [register {u_core.u_regs.table_wait\[1\]$_DFF_PN0_}] Q]
-set valid_n ""
-foreach iterm [[pin_net [register {u_core.u_regs.cmd_valid$_DFFE_PN0P_}] Q] getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && [string match sg13g2_inv_* [[$inst getMaster] getName]]} {
-    set valid_n [output_net $inst]
-  }
-}
-if {$valid_n eq ""} {
-  fail "no inverter on cmd_valid"
-}
+set table_read [pin_net $table_wait_0_flop D]
+set valid_n [inverse [pin_net [register {u_core.u_regs.cmd_valid$_DFFE_PN0P_}] Q]]
 set exec_gate [gate sg13g2_nor4_* [list A $table_wait_2 B $table_wait_0 C $table_wait_1 D $valid_n]]
-set exec_n ""
-foreach iterm [[output_net $exec_gate] getITerms] {
-  set inst [$iterm getInst]
-  if {[$iterm isInputSignal] && [string match sg13g2_inv_* [[$inst getMaster] getName]]} {
-    set exec_n [output_net $inst]
-  }
-}
-if {$exec_n eq ""} {
-  fail "no inverse of exec"
-}
+set exec_n [inverse [output_net $exec_gate]]
+set read_exec [output_net [gate2 sg13g2_nor2_* $exec_n $table_read]]
 set command_write [pin_net [register {u_core.u_regs.cmd_write$_DFFE_PP_}] Q]
 
 # SPARES
@@ -198,6 +226,14 @@ while {[gets $blocked_table line] >= 0} {
   set blocked([lindex [split $line "\t"] 0]) 1
 }
 close $blocked_table
+
+# Spares that routing trials showed to be unusable, each with its reason.
+set avoided_table [open eco/spares_avoided.tsv]
+gets $avoided_table
+while {[gets $avoided_table line] >= 0} {
+  set blocked([lindex [split $line "\t"] 0]) 1
+}
+close $avoided_table
 
 proc free_spare {kind anchor} {
   set best ""
@@ -313,36 +349,62 @@ connect $hold_mux A0 $write_data_14
 connect $hold_mux A1 $polarity
 connect $hold_mux X $polarity_next
 connect $flop D $polarity_next
+# The core reset reaches the configuration flops through a tree of buffers, each within the
+# fanout limit of 8. The nearest branch with room for one more load takes the flop.
+set core_reset ""
+foreach inst [$block getInsts] {
+  if {![string match {u_core.u_regs.cfg_*} [$inst getName]] || [$inst findITerm RESET_B] eq "NULL"} {
+    continue
+  }
+  set net [pin_net $inst RESET_B]
+  if {[[driver $net] getMaster] eq [[ord::get_db] findMaster sg13g2_tiehi]} {
+    continue
+  }
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  if {$loads >= 8} {
+    continue
+  }
+  set reach [distance $inst $flop]
+  if {$core_reset eq "" || $reach < [lindex $core_reset 1]} {
+    set core_reset [list $net $reach]
+  }
+}
+if {$core_reset eq ""} {
+  fail "no branch of the core reset with room for a load"
+}
+set core_reset [lindex $core_reset 0]
 connect $flop RESET_B $core_reset
 connect $flop Q $polarity
 
 # READ DATA
 # ID reads 0xDD52, so bit 0 falls and bit 1 rises, and CTRL bit 14 returns TRIGPOL.
-set read_gate [free_spare nor2 $read_flop(0)]
-set high_and [free_spare and2 $read_flop(0)]
-set low_and [free_spare and2 $read_flop(0)]
-set id_and [free_spare and2 $read_flop(0)]
+# read = exec & ~table_read & ~cmd_write, id = read & addr[3:2] == 0 & ~NAND2(high, low),
+# ctrl = read & addr == 1.
+set middle_gate [free_spare nor2 [register "u_core.u_regs.cmd_addr\\\[3\\\]\$_DFFE_PP_"]]
+set read_gate [free_spare mux2 [driver $read_exec]]
+set middle_nand [free_spare nand2 $read_flop(0)]
+set id_gate [free_spare nor2 $read_flop(0)]
 set ctrl_and [free_spare and2 $read_flop(14)]
+set read_middle [new_net eco_read_middle_zero]
 set read_enable [new_net eco_read_enable]
-set high_zero_net [new_net eco_read_high_zero]
-set read_low [new_net eco_read_low]
+set read_middle_n [new_net eco_read_middle_n]
 set read_id [new_net eco_read_id]
 set read_ctrl [new_net eco_read_ctrl]
 
-connect $read_gate A $exec_n
-connect $read_gate B $command_write
-connect $read_gate Y $read_enable
-connect $high_and A $high_zero
-connect $high_and B $middle_zero
-connect $high_and X $high_zero_net
-connect $low_and A $high_zero_net
-connect $low_and B $read_enable
-connect $low_and X $read_low
-connect $id_and A $read_low
-connect $id_and B $low_id
-connect $id_and X $read_id
-connect $ctrl_and A $read_low
-connect $ctrl_and B $low_ctrl
+connect $middle_gate A $address(2)
+connect $middle_gate B $address(3)
+connect $middle_gate Y $read_middle
+connect $read_gate S $command_write
+connect $read_gate A0 $read_exec
+connect $read_gate X $read_enable
+connect $middle_nand A $read_enable
+connect $middle_nand B $read_middle
+connect $middle_nand Y $read_middle_n
+connect $id_gate A $high_low_id_n
+connect $id_gate B $read_middle_n
+connect $id_gate Y $read_id
+connect $ctrl_and A $read_enable
+connect $ctrl_and B $address_ctrl_read
 connect $ctrl_and X $read_ctrl
 
 foreach {bit select value} [list 0 $read_id "" 1 $read_id $tie_high 14 $read_ctrl $polarity] {

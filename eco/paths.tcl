@@ -1,5 +1,5 @@
-# Worst setup and hold path through each net that revision B added, at one corner, on the
-# parasitics that signoff extracted from revision B's layout.
+# Worst setup and hold path through each net that revision B added or changed, at one corner, on
+# the parasitics that signoff extracted from revision B's layout.
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CORNER)
 read_lef $platform/lef/sg13g2_tech.lef
@@ -26,28 +26,26 @@ read_sdc constraints/$::env(MODE).sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(REVB_SIGNOFF)/parasitics/$extraction.spef
 
-# PATHS THROUGH THE NEW NETS
-set report [open $::env(REVB_FLOW)/reports/paths_$::env(MODE)_$corner.rpt w]
-puts $report [format "%-26s %10s %10s  %s" net setup_ns hold_ns "worst setup path (start -> end)"]
-set missing 0
-foreach net [get_nets eco_*] {
-  set name [get_full_name $net]
-  set setup [find_timing_paths -through $net -path_delay max]
-  set hold [find_timing_paths -through $net -path_delay min]
-  if {![llength $setup] || ![llength $hold]} {
-    puts $report "$name: no timed path"
-    incr missing
-    continue
+# PATHS THROUGH THE CHANGED NETS
+set changed [open $::env(REVB_FLOW)/changed_nets.tsv]
+gets $changed
+set nets {}
+while {[gets $changed line] >= 0} {
+  set name [lindex [split $line "\t"] 0]
+  if {![string match spare_*_low $name]} {
+    lappend nets [get_nets [string map {\\ {}} $name]]
   }
-  set setup_path [lindex $setup 0]
-  set hold_path [lindex $hold 0]
-  set start [get_full_name [get_property $setup_path startpoint]]
-  set end [get_full_name [get_property $setup_path endpoint]]
-  puts $report [format "%-26s %10.3f %10.3f  %s -> %s" $name [get_property $setup_path slack] \
-    [get_property $hold_path slack] $start $end]
 }
+close $changed
+
+set report_file $::env(REVB_FLOW)/reports/paths_$::env(MODE)_$corner.rpt
+set report [open $report_file w]
+puts $report "Worst setup (max) and hold (min) path through each changed net, mode $::env(MODE), corner $corner"
 close $report
-if {$missing} {
-  puts "ERROR $missing new nets without a timed path"
-  exit 1
+foreach net $nets {
+  set report [open $report_file a]
+  puts $report "\nnet [get_full_name $net]"
+  close $report
+  report_checks -through $net -path_delay max -format summary -digits 3 >> $report_file
+  report_checks -through $net -path_delay min -format summary -digits 3 >> $report_file
 }

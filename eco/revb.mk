@@ -54,7 +54,7 @@ $(REVB_FLOW)/1_2_yosys.v.orfs:
 # Spare outputs that other nets' Metal2 covers are found first, then the netlist is edited.
 revb-patch: $(REVB_FLOW)/7_1_patch.odb
 
-$(REVB_FLOW)/7_1_patch.odb: $(FLOW_BUILD)/6_final.odb $(call stamp,revb_patch,eco/patch.tcl eco/spare_access.py flow/load.tcl)
+$(REVB_FLOW)/7_1_patch.odb: $(FLOW_BUILD)/6_final.odb $(call stamp,revb_patch,eco/patch.tcl eco/spare_access.py eco/spares_avoided.tsv flow/load.tcl)
 	mkdir -p $(REVB_FLOW)/logs $(REVB_FLOW)/reports
 	rm -f $@
 	ECO_START=$(FLOW_BUILD)/6_final.odb $(OPENROAD_PYTHON) eco/spare_access.py \
@@ -132,3 +132,14 @@ revb-masks: $(FLOW_BUILD)/6_final.gds $(REVB_FLOW)/7_final.gds
 	$(PYTHON_EXE) scripts/gds_layers.py compare $(FLOW_BUILD)/6_final.gds $(REVB_FLOW)/7_final.gds \
 		--top $(DESIGN_NAME) --jobs $(GDS_THREADS) --expect-only $(REVB_MASK_LAYERS) \
 		> $(REVB_FLOW)/reports/masks.txt; status=$$?; grep -v ' same' $(REVB_FLOW)/reports/masks.txt; exit $$status
+
+# PATHS THROUGH THE NEW NETS
+# Setup and hold of every path through a net that the change added, on sign-off's extraction of
+# revision B, one corner a session.
+.PHONY: revb-paths
+revb-paths:
+	for corner in slow fast; do \
+		CORNER=$$corner MODE=func REVB_SIGNOFF=build/signoff/revb $(OPENROAD_RUN) eco/paths.tcl \
+			> $(REVB_FLOW)/logs/paths_func_$$corner.log 2>&1 || { tail -20 $(REVB_FLOW)/logs/paths_func_$$corner.log; exit 1; }; \
+		cat $(REVB_FLOW)/reports/paths_func_$$corner.rpt; \
+	done

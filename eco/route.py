@@ -200,6 +200,27 @@ print(f"fill shapes set aside: {len(fills)}")
 # ROUTING
 run(f"set_routing_layers -signal {os.environ.get('ECO_LAYERS', 'Metal1-Metal3')}")
 
+# Under each supply strap a via stack closes Metal2 on every rail, so a wire cannot run along
+# Metal2 there. The global router is told, and the detailed router follows its guides.
+dbu = block.getDbUnitsPerMicron()
+columns = set()
+for net in block.getNets():
+    if net.getSigType() not in ("POWER", "GROUND"):
+        continue
+    for swire in net.getSWires():
+        for sbox in swire.getWires():
+            if not sbox.isVia() or sbox.getBlockVia() is None:
+                continue
+            if not any(box.getTechLayer().getName() == "Metal2" for box in sbox.getBlockVia().getBoxes()):
+                continue
+            columns.add((sbox.xMin(), sbox.xMax()))
+die = block.getDieArea()
+for low, high in sorted(columns):
+    if high - low < 2 * dbu:
+        continue
+    run(f"set_global_routing_region_adjustment {{{low / dbu} {die.yMin() / dbu} {high / dbu} {die.yMax() / dbu}}} "
+        f"-layer Metal2 -adjustment 1.0")
+print(f"supply strap columns closed to Metal2 in global routing: {len(columns)}")
 run("global_route -allow_congestion -verbose")
 run(f"set_thread_count {threads}")
 run(f"detailed_route "

@@ -65,8 +65,7 @@ gds = "build/revb/flow/7_final.gds"
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "outline", "base_layers", "clock_tree"]
 layers = ["Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2", "Via3"]
-except = []
-reason = "spares used by the change, which gain connections and lose their ties"
+reason = "a metal-only change: the used spares gain connections in Metal1 to Metal3 and keep their places, so nothing kept here needs an exception"
 
 # BOARD LOAD
 [[timing.macro_pin]]
