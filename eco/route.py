@@ -5,6 +5,9 @@ import sys
 import odb
 from openroad import Design, Tech
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import defnets  # noqa: E402
+
 flow = os.environ["REVB_FLOW"]
 platform = os.environ["PLATFORM_DIR"]
 threads = int(os.environ.get("ECO_THREADS", "4"))
@@ -91,10 +94,43 @@ for net in block.getNets():
             else:
                 odb.dbSBox_create(swire, item.getTechLayer(), item.xMin(), item.yMin(),
                                   item.xMax(), item.yMax(), "STRIPE")
+    # A wider spacing of the net's own rule is kept by widening its held shapes.
+    rule = net.getNonDefaultRule()
+    if rule is not None:
+        for box in list(swire.getWires()):
+            if box.isVia():
+                continue
+            layer = box.getTechLayer()
+            layer_rule = rule.getLayerRule(layer)
+            extra = layer_rule.getSpacing() - layer.getSpacing() if layer_rule is not None else 0
+            if extra > 0:
+                odb.dbSBox_create(swire, layer, box.xMin() - extra, box.yMin() - extra,
+                                  box.xMax() + extra, box.yMax() + extra, "STRIPE")
+                odb.dbSBox_destroy(box)
     odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
 print(f"held nets: {held}")
+
+# The path iterator leaves out the patch rectangles of a wire, so they are read from the DEF.
+with open(f"{flow}/7_1_pruned.def") as source:
+    lines = source.readlines()
+patches = 0
+for name, span in defnets.split_nets(lines).items():
+    text = "".join(lines[span[0]:span[1] + 1])
+    if "RECT" not in text or plan.get(name.replace("\\", "")) in ("route", "reroute") \
+            or plan.get(name) in ("route", "reroute"):
+        continue
+    net = block.findNet(name) or block.findNet(name.replace("\\", ""))
+    head, routing = defnets.net_parts(lines, span)
+    swires = list(net.getSWires())
+    swire = swires[0] if swires else odb.dbSWire_create(net, "ROUTED")
+    for element in defnets.parse_routing(routing):
+        if "rect" in element:
+            for layer, xmin, ymin, xmax, ymax in defnets.element_boxes(element):
+                odb.dbSBox_create(swire, block.getTech().findLayer(layer), xmin, ymin, xmax, ymax, "STRIPE")
+                patches += 1
+print(f"patch rectangles held: {patches}")
 
 for name, handling in plan.items():
     wire = block.findNet(name).getWire()
@@ -102,59 +138,98 @@ for name, handling in plan.items():
         odb.dbWire_destroy(wire)
 
 # TAPS
-# A branch must end on its held net's metal. The router would see that metal as another net's, so
-# a block pin of the branch's own is set on a straight piece of the held wire nearest the new pins,
-# and 0.5 um of held wire either side of it is left out here. The splice keeps the whole held wire,
-# which covers the pin, so the branch lands on its net's own metal.
+# A branch must end on its held net's metal, which the router sees as another net's. The branch
+# gets a block pin on the other layer of Metal2 and Metal3, over a straight piece of the held wire
+# nearest its new pins, where that layer is free. The splice then drops a Via2 there, whose pads
+# are the pin and a piece of the held wire, so the branch never runs beside its own net.
 dbu = block.getDbUnitsPerMicron()
+tech_layers = {name: block.getTech().findLayer(name) for name in ("Metal2", "Metal3", "Via2")}
+via = block.getTech().findVia("Via2_YX")
+pads = {box.getTechLayer().getName(): (box.xMin(), box.yMin(), box.xMax(), box.yMax()) for box in via.getBoxes()}
+bucket = 5 * dbu
+index = {}
+for net in block.getNets():
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            shapes = []
+            if box.isVia():
+                x, y = box.getViaXY()
+                cell = box.getTechVia() or box.getBlockVia()
+                for part in cell.getBoxes():
+                    if part.getTechLayer() is not None and part.getTechLayer().getName() in tech_layers:
+                        shapes.append((part.getTechLayer().getName(), part.xMin() + x, part.yMin() + y,
+                                       part.xMax() + x, part.yMax() + y))
+            elif box.getTechLayer().getName() in tech_layers:
+                shapes.append((box.getTechLayer().getName(), box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+            for shape in shapes:
+                for column in range(shape[1] // bucket, shape[3] // bucket + 1):
+                    for row in range(shape[2] // bucket, shape[4] // bucket + 1):
+                        index.setdefault((column, row), []).append((shape, net.getName()))
+
+
+def crowded(layer, box, margin, own):
+    for column in range((box[0] - margin) // bucket, (box[2] + margin) // bucket + 1):
+        for row in range((box[1] - margin) // bucket, (box[3] + margin) // bucket + 1):
+            for shape, name in index.get((column, row), []):
+                if shape[0] != layer or (own is not None and name == own):
+                    continue
+                if shape[1] < box[2] + margin and shape[3] > box[0] - margin and \
+                        shape[2] < box[3] + margin and shape[4] > box[1] - margin:
+                    return True
+    return False
+
+
+tracks = {name: block.findTrackGrid(tech_layers[name]) for name in ("Metal2", "Metal3")}
 tap_pins = []
-gap = dbu // 2
-pin_half = dbu // 10
+tap_points = []
+spacing = int(0.21 * dbu)
 for name, (tap, target) in taps.items():
     best = None
     for swire in block.findNet(name).getSWires():
-        vias = [box.getViaXY() for box in swire.getWires() if box.isVia()]
+        own_vias = [box.getViaXY() for box in swire.getWires() if box.isVia()]
         for box in swire.getWires():
             if box.isVia() or box.getTechLayer().getName() not in ("Metal2", "Metal3"):
                 continue
+            layer = box.getTechLayer().getName()
+            other = "Metal3" if layer == "Metal2" else "Metal2"
             vertical = box.getDY() > box.getDX()
-            low, high = (box.yMin(), box.yMax()) if vertical else (box.xMin(), box.xMax())
-            if high - low < 2 * gap + 2 * pin_half + dbu // 5:
-                continue
-            middle = (box.xMin() + box.xMax()) // 2 if vertical else (box.yMin() + box.yMax()) // 2
-            along = target[1] if vertical else target[0]
-            along = min(max(along, low + gap + pin_half + dbu // 10), high - gap - pin_half - dbu // 10)
-            along = along // 10 * 10
-            point = (middle, along) if vertical else (along, middle)
-            if any(abs(point[0] - x) + abs(point[1] - y) < gap + dbu // 20 for x, y in vias):
-                continue
-            reach = abs(point[0] - target[0]) + abs(point[1] - target[1])
-            if best is None or reach < best[0]:
-                best = (reach, box, point, vertical)
+            if vertical:
+                middle = (box.xMin() + box.xMax()) // 2
+                spots = [(middle, y) for y in tracks["Metal3"].getGridY() if box.yMin() + dbu // 2 <= y <= box.yMax() - dbu // 2]
+            else:
+                middle = (box.yMin() + box.yMax()) // 2
+                spots = [(x, middle) for x in tracks["Metal2"].getGridX() if box.xMin() + dbu // 2 <= x <= box.xMax() - dbu // 2]
+            for point in spots:
+                if any(abs(point[0] - x) + abs(point[1] - y) < dbu // 2 for x, y in own_vias):
+                    continue
+                reach = abs(point[0] - target[0]) + abs(point[1] - target[1])
+                if best is not None and reach >= best[0]:
+                    continue
+                pad = pads[other]
+                pin_box = (point[0] + pad[0], point[1] + pad[1], point[0] + pad[2], point[1] + pad[3])
+                cut = pads["Via2"]
+                cut_box = (point[0] + cut[0], point[1] + cut[1], point[0] + cut[2], point[1] + cut[3])
+                if crowded(other, pin_box, spacing, None) or crowded("Via2", cut_box, int(0.22 * dbu), None):
+                    continue
+                best = (reach, layer, other, point, pin_box)
     if best is None:
-        sys.exit(f"ECO-ERROR no straight piece of held wire for the branch of {name}")
-    reach, box, point, vertical = best
-    layer = box.getTechLayer()
-    swire = box.getSWire()
-    x1, y1, x2, y2 = box.xMin(), box.yMin(), box.xMax(), box.yMax()
-    odb.dbSBox_destroy(box)
-    if vertical:
-        odb.dbSBox_create(swire, layer, x1, y1, x2, point[1] - gap, "STRIPE")
-        odb.dbSBox_create(swire, layer, x1, point[1] + gap, x2, y2, "STRIPE")
-        pin_box = (x1, point[1] - pin_half, x2, point[1] + pin_half)
-    else:
-        odb.dbSBox_create(swire, layer, x1, y1, point[0] - gap, y2, "STRIPE")
-        odb.dbSBox_create(swire, layer, point[0] + gap, y1, x2, y2, "STRIPE")
-        pin_box = (point[0] - pin_half, y1, point[0] + pin_half, y2)
+        sys.exit(f"ECO-ERROR no free place on the held wire for the branch of {name}")
+    reach, layer, other, point, pin_box = best
     term = odb.dbBTerm_create(tap, f"{name}__tap")
     term.setIoType("INOUT")
     term.setSigType("SIGNAL")
     bpin = odb.dbBPin_create(term)
-    odb.dbBox_create(bpin, layer, *pin_box)
+    odb.dbBox_create(bpin, tech_layers[other], *pin_box)
     bpin.setPlacementStatus("FIRM")
     tap_pins.append(pin_box)
-    print(f"tap {name}: branch to {layer.getName()} at ({point[0] / dbu:.3f}, {point[1] / dbu:.3f}), "
+    tap_points.append((name, point))
+    print(f"tap {name}: branch to {other} over {layer} at ({point[0] / dbu:.3f}, {point[1] / dbu:.3f}), "
           f"{reach / dbu:.1f} um from its new pins")
+
+with open(f"{flow}/tap_points.tsv", "w") as table:
+    table.write("net\tx\ty\tvia\n")
+    for name, point in tap_points:
+        table.write(f"{name}\t{point[0]}\t{point[1]}\tVia2_YX\n")
 
 # WINDOW
 # Only the neighbourhood of the changed pins matters to the router, so everything else is dropped

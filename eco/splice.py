@@ -37,19 +37,17 @@ def scratch_routing(name):
 
 
 # LEFT-OVER VIOLATIONS
-# The router sees a branch and its held net as two nets. Where they touch or come close, they are
-# one net in the spliced design, so those markers are no fault. Any other marker is.
-markers = 0
 with open(f"{flow}/7_2_route_drc.rpt") as report:
     text = report.read()
-for block_text in re.findall(r"violation type: (.*?)\n\s*srcs: (.*?)\n", text):
-    kind, sources = block_text
-    names = sorted(re.findall(r"net:(\S+)", sources))
-    same_net = len(names) == 2 and names[1] == names[0] + "__tap"
-    if not same_net:
-        sys.exit(f"ECO-ERROR routing left a {kind} between {' and '.join(names)}")
-    markers += 1
-print(f"markers between a branch and its own net: {markers}")
+for kind, sources in re.findall(r"violation type: (.*?)\n\s*srcs: (.*?)\n", text):
+    sys.exit(f"ECO-ERROR routing left a {kind} between {sources}")
+if text.strip():
+    sys.exit("ECO-ERROR unparsed routing report")
+print("routing markers: 0")
+
+# Each branch ends on a block pin over its held net, where a Via2 joins the two.
+with open(f"{flow}/tap_points.tsv") as table:
+    tap_points = {row["net"]: row for row in csv.DictReader(table, delimiter="\t")}
 
 # WIRING
 # New and rerouted nets take their wiring from the scratch design. A held net that gained pins
@@ -65,7 +63,9 @@ for name, handling in plan.items():
         elements = scratch_routing(name)
         kept = []
     else:
-        elements = scratch_routing(f"{name}__tap")
+        point = tap_points[name]
+        elements = scratch_routing(f"{name}__tap") + [
+            {"layer": "Metal2", "points": [(int(point["x"]), int(point["y"]), None)], "via": point["via"]}]
         kept = defnets.parse_routing(routing)
     new_elements += elements
     statements += len(elements)
