@@ -139,9 +139,11 @@ for name, handling in plan.items():
 
 # TAPS
 # A branch must end on its held net's metal, which the router sees as another net's. The branch
-# gets a block pin on the other layer of Metal2 and Metal3, over a straight piece of the held wire
-# nearest its new pins, where that layer is free. The splice then drops a Via2 there, whose pads
-# are the pin and a piece of the held wire, so the branch never runs beside its own net.
+# gets a block pin on Metal2 under a straight piece of the held wire's Metal3 nearest its new pins,
+# where Metal2 is free. The splice then drops a Via2 there, whose pads are the pin and a piece of
+# the held wire, so the branch never runs beside its own net. Only Metal3 takes a branch: its
+# wire is as wide as the Via2 pad across it, while a Via2 in the middle of a Metal2 wire is
+# 10 nm wider than the wire and leaves steps that break the spacing rules.
 dbu = block.getDbUnitsPerMicron()
 tech_layers = {name: block.getTech().findLayer(name) for name in ("Metal2", "Metal3", "Via2")}
 via = block.getTech().findVia("Via2_YX")
@@ -188,7 +190,7 @@ for name, (tap, target) in taps.items():
     for swire in block.findNet(name).getSWires():
         own_vias = [box.getViaXY() for box in swire.getWires() if box.isVia()]
         for box in swire.getWires():
-            if box.isVia() or box.getTechLayer().getName() not in ("Metal2", "Metal3"):
+            if box.isVia() or box.getTechLayer().getName() != "Metal3":
                 continue
             layer = box.getTechLayer().getName()
             other = "Metal3" if layer == "Metal2" else "Metal2"
