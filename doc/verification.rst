@@ -185,8 +185,10 @@ of simulation.
 
 The new run fails on revision A's RTL at the first read of ID, and on a copy
 of the RTL with the edge detector of finding E1 (Design review, Revision B
-plan) at a run that starts with no edge at the pin. In the bench runs of
-run record R17 the first errors were::
+plan) at a run that starts with no edge at the pin. The faults check of
+revision B plants that edge detector (``revb_e1_edge_detector``, from
+``tests/cases/revb_e1_edge_detector.patch``). In the development runs kept
+with run record R17 the first errors were::
 
    read of 00 word 0: expected dd52, seen dd51
    DAC cycle 13220 sample 616: expected lane0 1f57 lane1 1f57, seen lane0 326d lane1 326d
