@@ -449,5 +449,17 @@ foreach name [lsort -unique [concat [array names removed] [array names added]]] 
 }
 close $record
 
+# Pin types of the libraries as revision A's database has them. The flow marked clock pins from
+# Liberty, and a database read back from DEF takes them from the LEF alone.
+set record [open $out/pin_types.tsv w]
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach mterm [$master getMTerms] {
+      puts $record "[$master getName]\t[$mterm getName]\t[$mterm getSigType]"
+    }
+  }
+}
+close $record
+
 write_db $out/7_1_patch.odb
 write_def $out/7_1_patch.def
