@@ -23,6 +23,8 @@ R13  closing stage with setup repair (l)    3bb0e40      sign-off      +0.096   
 R14  denser Metal4 fill, on R13 (l)         dc72ca3      sign-off      +0.096      0.000      +0.051      0            M4.k     as R13
 R15  Metal4 fill between the two, on R13    d20193c      DRC (m)       as R13      as R13     as R13      0            none     as R13
 R16  release run, make signoff in a clone   d20193c      sign-off      +0.096      0.000      +0.051      0            none     0.87 mm2, 54.6%
+R17  revision B ECO on R16's database       (n)          sign-off (o)  +0.091      0.000      +0.052      0            not run  as R16
+R18  release 1.1, make signoff-revb, clone  8e7e0be (p)  sign-off      +0.090      0.000      +0.052      0            none     as R16
 ===  =====================================  ===========  ============  ==========  =========  ==========  ===========  =======  ===============
 
 (a) With ideal clocks, before the tree and hold repair.
@@ -61,3 +63,13 @@ did not touch were kept by their content stamps.
 
 (m) A sandbox copy of R13's build, which rebuilt fill, seal ring and GDS.
 ``signoff`` ran the drc group alone.
+
+(n) Working trees from ``e0ed865`` to ``8e7e0be`` on a copy of R16's build.
+Revision B's figures, with overflow as the global router of the scratch
+copy reported it.
+
+(o) Timing, electrical, equiv, frozen, routing and LVS, over several trials
+of the routing stage (see the record).
+
+(p) Revision A's stages built at ``a687e63`` in the same clone, then
+revision B at ``8e7e0be``; spare check and pin types in ``7b19160``.
