@@ -125,7 +125,8 @@ Check                  What it does                                             
 =====================  =========================================================  =============================================
 ``scan-shift``         flushes random bits through all four chains of the final   a netlist with a flop skipped in chain 2 and
                        netlist at their reported lengths, with one capture cycle  chain 3's scan enable on ``test_mode``
-``bist-gate``          ``test=bist`` on the final netlist, BIST passes            a stuck bit in the shape table's SRAM model
+``bist-gate``          ``test=bist`` on the final netlist from three random       a stuck bit in the shape table's SRAM model
+                       starts (Verilator seeds 1, 2 and 3), BIST passes in each   (seed 1)
 ``reset-four-state``   Icarus from X everywhere, ``rst_n`` for 100 ns, then no    a BIST state flop with its reset tied off
                        control output or control register unknown (985 bits
                        in run R16)

@@ -163,3 +163,23 @@ gds-check-revb-bad:
 	grep -q '^FAIL no seal ring' $(REVB_GDS_BUILD)/gds_bad_sealring.log
 	rm -f $(REVB_GDS_BUILD)/gds_bad_*.gds
 	rm -rf $$TMPDIR
+
+# HAND-OFF VIEWS
+# Revision B's views are written from its final database and sign-off's extraction of it, in
+# build/revb/views, by the same recipes as revision A's.
+REVB_VIEW_SETTINGS = \
+	FINAL_ODB=$(REVB_FLOW)/7_final.odb \
+	FINAL_DEF=$(REVB_FLOW)/7_final.def \
+	FINAL_GDS=$(REVB_FLOW)/7_final.gds \
+	SCAN_REPORT=$(FLOW_BUILD)/reports/scan_chains.rpt \
+	SIGNOFF_OUT=$(REVB_SIGNOFF) \
+	VIEWS_DIR=$(REVB_BUILD)/views
+
+.PHONY: views-revb check-views-revb
+views-revb:
+	$(call revb_require,$(REVB_FLOW)/7_final.odb $(REVB_FLOW)/7_final.gds $(REVB_SIGNOFF)/parasitics/slow_1p08V_125C.spef)
+	$(MAKE) views $(REVB_VIEW_SETTINGS)
+
+check-views-revb:
+	$(call revb_require,$(REVB_FLOW)/7_final.odb $(REVB_FLOW)/7_final.gds)
+	$(MAKE) check-views $(REVB_VIEW_SETTINGS)

@@ -9,6 +9,8 @@ SCAN_REPORT ?= $(FLOW_BUILD)/reports/scan_chains.rpt
 GATE_BUILD ?= build/gate_sims
 GATE_THREADS ?= 3
 GATE_SEED ?= 1
+# BIST over SPI runs from three random starts of every register and SRAM bit that has no reset.
+GATE_BIST_SEEDS ?= 1 2 3
 GATE_TIMEOUT = 280
 
 GATE_LIBERTY = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -81,14 +83,21 @@ scan-shift-bad: $(GATE_MODELS)
 BIST_BENCH = rtl/interp_coef_pkg.sv tb/dds_model.sv tb/shannon_dds_tb.sv
 BIST_PROBE = +define+GATE_BIST_PROBE
 
+# One build, then one run for each seed of GATE_BIST_SEEDS, each with a log of its own.
 bist-gate: $(GATE_MODELS)
 	$(call gate_require,$(GATE_NETLIST))
 	$(call gate_build,$(GATE_NETLIST),shannon_dds_tb,$(BIST_BENCH),$(GATE_SRAM_CORE),bist,$(BIST_PROBE))
-	$(call gate_run,bist,+test=bist +period_ns=10)
-	grep '^FIGURE bist' $(GATE_BUILD)/bist.log
-	tail -4 $(GATE_BUILD)/bist.log
-	grep -q '^BENCH PASS$$' $(GATE_BUILD)/bist.log
-	! grep -q 'BENCH FAIL' $(GATE_BUILD)/bist.log
+	test -n "$(strip $(GATE_BIST_SEEDS))"
+	for seed in $(GATE_BIST_SEEDS); do \
+		log=$(GATE_BUILD)/bist_seed$$seed.log; \
+		timeout $(GATE_TIMEOUT) $(GATE_BUILD)/bist/sim +test=bist +period_ns=10 +verilator+rand+reset+2 \
+			+verilator+seed+$$seed > $$log 2>&1; \
+		echo "seed $$seed"; \
+		grep '^FIGURE bist' $$log; \
+		tail -4 $$log; \
+		grep -q '^BENCH PASS$$' $$log || exit 1; \
+		! grep -q 'BENCH FAIL' $$log || exit 1; \
+	done
 
 # The bench must fail on the shape table's fail bit (bit 3 of the BIST
 # register) when one cell of that SRAM is stuck at 1.
