@@ -143,3 +143,21 @@ revb-paths:
 			> $(REVB_FLOW)/logs/paths_func_$$corner.log 2>&1 || { tail -20 $(REVB_FLOW)/logs/paths_func_$$corner.log; exit 1; }; \
 		cat $(REVB_FLOW)/reports/paths_func_$$corner.rpt; \
 	done
+
+# OWN TIMING REPORT
+# Revision B's final database extracted by revision A's extraction step and timed at one corner by
+# the same report as make report-corner: the port groups, SRAM paths and the DAC registers' spread.
+# Like the project checks, it rebuilds no database: it extracts the one that is there, every time.
+CORNER ?= slow
+
+.PHONY: report-corner-revb
+report-corner-revb:
+	test -s $(REVB_FLOW)/7_final.odb
+	rm -f $(REVB_FLOW)/7_final.spef $(REVB_FLOW)/7_final_slow.spef $(REVB_FLOW)/7_final_fast.spef
+	FLOW_BUILD=$(REVB_FLOW) EXTRACT_STAGE=7_final $(OPENROAD_RUN) flow/extract.tcl \
+		> $(REVB_FLOW)/logs/7_final_extract.log 2>&1 || { tail -20 $(REVB_FLOW)/logs/7_final_extract.log; exit 1; }
+	sed 's/^\*C_UNIT 1 PF/*C_UNIT 1.12 PF/' $(REVB_FLOW)/7_final.spef > $(REVB_FLOW)/7_final_slow.spef
+	sed 's/^\*C_UNIT 1 PF/*C_UNIT 0.88 PF/' $(REVB_FLOW)/7_final.spef > $(REVB_FLOW)/7_final_fast.spef
+	grep -q '^\*C_UNIT 1.12 PF' $(REVB_FLOW)/7_final_slow.spef
+	grep -q '^\*C_UNIT 0.88 PF' $(REVB_FLOW)/7_final_fast.spef
+	$(MAKE) -s report-corner FLOW_BUILD=$(REVB_FLOW) STAGE=7_final CORNER=$(CORNER)
