@@ -105,7 +105,7 @@ E1        With ``trig`` resting low, one CTRL write of ARM    high      The edge
           edge register holds 0, so a run starts with no                both samples, with one more XOR2. The         high and low, starts no run and steps no list,
           edge at the pin. The same write during a list run             polarized present level alone is the FSK      against the model. The run fails on a copy of
           with LISTTRIG steps the list.                                 key.                                          the RTL with the E1 edge detector.
-E2        Copying the fan-in cones of the changed registers   high      A script edits revision A's database at nets  The revision B release run (run record R18):
+E2        Copying the fan-in cones of the changed registers   high      A script edits revision A's database at nets  The revision B release run (run record R19):
           takes the whole read mux and the list logic, far              found by query: two XOR2, a spare scan flop   the spare count before routing, each used
           more spares than the nearby groups hold, because              with a MUX2 hold, one address decode and a    spare with its distance, and equiv and rtl on
           synthesis folded the ID constant into the read                MUX2 on each changed read-data bit, twelve    revision B.
@@ -113,7 +113,7 @@ E2        Copying the fan-in cones of the changed registers   high      A script
                                                                         register file are counted before routing,
                                                                         and equiv holds the result to revision B's
                                                                         resynthesized netlist.
-E3        The flow's ECO procedures destroy the whole wire    high      New wiring is spliced into revision A's DEF,  The revision B release run (run record R18):
+E3        The flow's ECO procedures destroy the whole wire    high      New wiring is spliced into revision A's DEF,  The revision B release run (run record R19):
           of each changed net, route up to Metal5 and insert            with every unchanged net held as special      the frozen check with base_layers and Metal4
           antenna diodes, so the frozen check fails on the              wiring, and new and short changed nets are    and above held, and the GDS layer comparison
           held layers and on base_layers.                               routed on Metal1 to Metal3. The long          listing only Metal1 to Metal3, Via1 and Via2.
@@ -124,10 +124,10 @@ E3        The flow's ECO procedures destroy the whole wire    high      New wiri
 E4        The spare check finds spares by name and fails any  medium    The ECO writes the list of the spares that    ``make own-checks-revb`` with that list
           input that no tie holds, and it counts used spares            it used. Revision B's checks judge only the   (``spares``, ``utilization``, and
           as spares. The four-state reset check selects                 unused spares, count the used ones as logic   ``reset-four-state`` with its bad case) in the
-          flops by RTL name and misses the TRIGPOL flop.                and add every used spare flop to the reset    revision B release run (run record R18).
+          flops by RTL name and misses the TRIGPOL flop.                and add every used spare flop to the reset    revision B release run (run record R19).
                                                                         check.
 E5        The mask list compares revision B with a rebuilt    medium    A digest of each layer of release 1.0's GDS   The record of release 1.1, the revision B
-          revision A GDS, which can differ from what the                was recorded from run R16 before the GDS      release run (run record R18).
+          revision A GDS, which can differ from what the                was recorded from run R16 before the GDS      release run (run record R19).
           foundry received (seal ring, streaming, fill after            stage changed. A rebuilt revision A GDS
           the DEF).                                                     serves as the baseline only if every layer
                                                                         matches (``make gds-layers``, seen to fail

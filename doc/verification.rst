@@ -230,4 +230,4 @@ Check                  In revision B
 The other checks run unchanged on revision B's database, DEF and sign-off
 results. The coverage, mutants and gate-level runs of revision B, and every
 figure of its own checks, come from the revision B release run (run record
-R18).
+R19).

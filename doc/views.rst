@@ -259,4 +259,4 @@ spare outputs without an annotated driver in the SPEF check than in
 revision A.
 
 The figures of this document are from run R16 on revision A. Those of
-revision B are taken in the revision B release run (run record R18).
+revision B are taken in the revision B release run (run record R19).

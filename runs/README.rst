@@ -24,7 +24,8 @@ R14  denser Metal4 fill, on R13 (l)         dc72ca3      sign-off      +0.096   
 R15  Metal4 fill between the two, on R13    d20193c      DRC (m)       as R13      as R13     as R13      0            none     as R13
 R16  release run, make signoff in a clone   d20193c      sign-off      +0.096      0.000      +0.051      0            none     0.87 mm2, 54.6%
 R17  revision B ECO on R16's database       (n)          sign-off (o)  +0.091      0.000      +0.052      0            not run  as R16
-R18  release 1.1, make signoff-revb, clone  8e7e0be (p)  sign-off      +0.090      0.000      +0.052      0            none     as R16
+R18  first revision B release run, clone    8e7e0be (p)  sign-off      +0.090      0.000      +0.052      0            none     as R16
+R19  release 1.1, one make signoff-revb     55b420c      sign-off      +0.090      0.000      +0.052      0            none     as R16
 ===  =====================================  ===========  ============  ==========  =========  ==========  ===========  =======  ===============
 
 (a) With ideal clocks, before the tree and hold repair.

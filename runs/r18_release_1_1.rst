@@ -145,7 +145,7 @@ four-state reset       913 bits selected by name and the used spare flop ``spare
 latency                the datapath bench on revision B's RTL
 IR drop                VDD 4.19 mV (0.349%) at peak and 5.24 mV (0.437%) at 1.25 times peak;
                        VSS 2.95 mV and 3.69 mV
-current density        49.7% of the limit at 125 C (Metal1), every via class at 3.3%
+current density        49.7% of the limit at 125 C (Metal1), Via1 to Via3 3.3%, Via4 3.6%, TopVia1 13.0%
 clock slew, TopMetal2  pass, as in R16
 spacing, pad list,
 signal layers
