@@ -26,6 +26,7 @@ R16  release run, make signoff in a clone   d20193c      sign-off      +0.096   
 R17  revision B ECO on R16's database       (n)          sign-off (o)  +0.091      0.000      +0.052      0            not run  as R16
 R18  first revision B release run, clone    8e7e0be (p)  sign-off      +0.090      0.000      +0.052      0            none     as R16
 R19  release 1.1, one make signoff-revb     55b420c      sign-off      +0.090      0.000      +0.052      0            none     as R16
+R20  antenna probe and tool row, on R19     05c6988      probe (q)     as R19      as R19     as R19      as R19       (r)      as R16
 ===  =====================================  ===========  ============  ==========  =========  ==========  ===========  =======  ===============
 
 (a) With ideal clocks, before the tree and hold repair.
@@ -74,3 +75,9 @@ of the routing stage (see the record).
 
 (p) Revision A's stages built at ``a687e63`` in the same clone, then
 revision B at ``8e7e0be``; spare check and pin types in ``7b19160``.
+
+(q) The routing group alone on revision B, and the kit's antenna deck
+without driver credit on both revisions' GDS (see the record).
+
+(r) The antenna deck without driver credit flags one gate inside the shape
+table's SRAM at a ratio of 200.77 against 200, in both revisions.
