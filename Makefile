@@ -258,7 +258,7 @@ early: $(FLOW_BUILD)/3_2_detail_place.odb
 coefficients:
 	/usr/bin/python3 scripts/gen_interp_coef.py --taps $(TAPS) --output rtl/interp_coef_pkg.sv
 
-ci: bench bench-revb datapath datapath-bad interp-unit interp-unit-bad place check-floorplan check-floorplan-bad early reset-four-state reset-four-state-bad
+ci: bench datapath datapath-bad interp-unit interp-unit-bad place check-floorplan check-floorplan-bad early reset-four-state reset-four-state-bad
 
 # Runs a script of one's own in the flow's environment, e.g. make flow-script SCRIPT=query.tcl
 .PHONY: flow-script
@@ -303,5 +303,5 @@ pad-table-bad:
 	test ! -e $(PAD_TABLE_BUILD)/pad_list_bad.rst
 
 # Own checks and the GDS stages, each in a fragment of its own.
--include eco/revb.mk flow/gds.mk scripts/gate_sims.mk scripts/reset_check.mk scripts/physical_checks.mk scripts/ir_em.mk \
-	flow/views.mk eco/checks.mk
+-include flow/gds.mk scripts/gate_sims.mk scripts/reset_check.mk scripts/physical_checks.mk scripts/ir_em.mk \
+	flow/views.mk

@@ -74,7 +74,8 @@
       "+test=slip",
       "+test=bist",
       "+test=workload",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=trigpol"
     ]
   },
   "spec": "doc/spec.rst",

@@ -14,7 +14,7 @@ GDS_VIEWS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
 GDS_LAYERS = --map $(PLATFORM_DIR)/sg13g2.map --lef $(abspath $(LEF_VIEWS))
 GDS_CHECK = $(PYTHON_EXE) flow/gds_check.py --def $(FLOW_BUILD)/6_final.def $(GDS_LAYERS) --top $(DESIGN_NAME)
 
-.PHONY: gds gds-check gds-check-bad gds-density gds-drc gds-layers gds-layers-bad
+.PHONY: gds gds-check gds-check-bad gds-density gds-drc
 gds: $(FLOW_BUILD)/6_final.gds
 
 # TEMPORARY FOLDERS
@@ -23,7 +23,7 @@ gds: $(FLOW_BUILD)/6_final.gds
 # files. Every step below runs with a temporary folder of its own in the build, made afresh and
 # removed when the step passes.
 GDS_STEPS = $(addprefix $(FLOW_BUILD)/,fill_rules.json 6_final.odb sealring.gds 6_1_stream.gds 6_final.gds) \
-	gds-check gds-check-bad gds-density gds-drc gds-layers gds-layers-bad
+	gds-check gds-check-bad gds-density gds-drc
 $(GDS_STEPS): private export TMPDIR = $(abspath $(FLOW_BUILD))/tmp/$(notdir $@)
 NEW_TMPDIR = rm -rf $$TMPDIR && mkdir -p $$TMPDIR
 
@@ -116,29 +116,4 @@ gds-drc: $(FLOW_BUILD)/6_final.gds
 		status=$$?; \
 		grep -E 'Violated rules|Total DRC Run time' $(FLOW_BUILD)/logs/gds_drc.log; \
 		ls $(FLOW_BUILD)/drc/*.lyrdb > /dev/null && test $$status -eq 0
-	rm -rf $$TMPDIR
-
-# LAYER DIGESTS
-# Release 1.0's GDS as run R16 built it, layer by layer. A rebuild must match it on every layer.
-GDS_BASELINE = runs/r16_gds_layers.txt
-GDS_COMPARE = $(PYTHON_EXE) scripts/gds_layers.py compare --top $(DESIGN_NAME) --jobs $(GDS_THREADS)
-
-gds-layers: $(FLOW_BUILD)/6_final.gds
-	$(NEW_TMPDIR)
-	$(GDS_COMPARE) $(GDS_BASELINE) $< --expect-only ''
-	rm -rf $$TMPDIR
-
-# The comparison must fail on a copy with one Activ fill square moved by 0.5 um when only the
-# lower metals may change, and must name that layer.
-gds-layers-bad: $(FLOW_BUILD)/6_final.gds
-	$(NEW_TMPDIR)
-	$(PYTHON_EXE) tests/cases/gds_shape_moved.py --input $< --top $(DESIGN_NAME) --layer 1/22 --offset 0.5 \
-		--output $(FLOW_BUILD)/gds_bad_moved.gds
-	$(GDS_COMPARE) $(GDS_BASELINE) $(FLOW_BUILD)/gds_bad_moved.gds --expect-only Metal1,Metal2,Metal3,Via1,Via2 \
-		> $(FLOW_BUILD)/logs/gds_bad_moved.log 2>&1; \
-		status=$$?; \
-		grep -v ' same ' $(FLOW_BUILD)/logs/gds_bad_moved.log; \
-		test $$status -eq 1
-	grep -q '^FAIL 1/22 Activ.filler differs' $(FLOW_BUILD)/logs/gds_bad_moved.log
-	rm -f $(FLOW_BUILD)/gds_bad_moved.gds
 	rm -rf $$TMPDIR

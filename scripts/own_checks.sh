@@ -8,21 +8,9 @@ summary=$out/summary.txt
 : > $summary
 status=0
 
-# A revision may swap a target for a variant of its own, given as target=variant in OWN_CHECKS_TARGETS.
-# Every other input reaches make through the environment.
-variant() {
-  for pair in ${OWN_CHECKS_TARGETS:-}; do
-    if [ "${pair%%=*}" = "$1" ]; then
-      echo "${pair#*=}"
-      return
-    fi
-  done
-  echo "$1"
-}
-
 run() {
   key=$1
-  if make -s $(variant $2) > $out/$key.log 2>&1; then
+  if make -s $2 > $out/$key.log 2>&1; then
     echo "PASS  $key" | tee -a $summary
   elif grep -q "^$key " signoff/pending; then
     echo "OPEN  $key (signoff/pending)" | tee -a $summary

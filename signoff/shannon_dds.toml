@@ -85,6 +85,12 @@ patch = "tests/cases/mutant_fifo_reader_start.patch"
 command = "make -s interp-unit"
 says = "BENCH FAIL"
 
+# A TRIGPOL write must never count as a trigger edge.
+[[fault]]
+name = "trigpol_level_edge"
+patch = "tests/cases/trigpol_level_edge.patch"
+fails = "bench"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -10,6 +10,7 @@ package dds_model_pkg;
   localparam int CTRL_ARM = 1;
   localparam int CTRL_PWM = 6;
   localparam int CTRL_LISTTRIG = 7;
+  localparam int CTRL_TRIGPOL = 14;
 
   localparam int SOURCE_OSC = 1;
   localparam int SOURCE_ADC = 2;
@@ -65,7 +66,8 @@ package dds_model_pkg;
     // RUN STATE
     bit     running;
     longint start_edge;
-    bit     trig_history [HISTORY];
+    bit     trig_pin [HISTORY];          // as sampled, before TRIGPOL
+    bit     trig_key [HISTORY];          // with the TRIGPOL of its edge
     longint step_edges [$];
 
     // SAMPLE STATE
@@ -117,7 +119,8 @@ package dds_model_pkg;
       flag_drop = 0;
       running = 0;
       start_edge = 0;
-      foreach (trig_history[i]) trig_history[i] = 0;
+      foreach (trig_pin[i]) trig_pin[i] = 0;
+      foreach (trig_key[i]) trig_key[i] = 0;
       sample_count = 0;
       sweep_acc = 0;
       sweep_rate = 0;
@@ -193,11 +196,18 @@ package dds_model_pkg;
       read_sync1 = read_count;
     endfunction
 
-    function void clk_edge(longint edge_index, bit trig_level);
+    function void clk_edge(longint edge_index, bit trig);
       longint sample;
+      bit     polarity;
+      bit     level;
 
-      trig_history[edge_index % HISTORY] = trig_level;
-      if (active(edge_index) && trig_level && !trig_history[(edge_index - 1) % HISTORY])
+      // The polarity of this edge applies to both samples, so a TRIGPOL
+      // change alone is no step.
+      polarity = ctrl[CTRL_TRIGPOL];
+      level = trig ^ polarity;
+      trig_pin[edge_index % HISTORY] = trig;
+      trig_key[edge_index % HISTORY] = level;
+      if (active(edge_index) && level && !(trig_pin[(edge_index - 1) % HISTORY] ^ polarity))
         step_edges.push_back(edge_index);
 
       fifo_read_side(edge_index);
@@ -437,7 +447,7 @@ package dds_model_pkg;
           f[1] = f[0];
         end
         default: begin
-          f[0] = trig_history[(t - 7) % HISTORY] ? hop_table[fsk_b] : hop_table[fsk_a];
+          f[0] = trig_key[(t - 7) % HISTORY] ? hop_table[fsk_b] : hop_table[fsk_a];
           f[1] = f[0];
         end
       endcase
