@@ -304,4 +304,4 @@ pad-table-bad:
 
 # Own checks and the GDS stages, each in a fragment of its own.
 -include flow/gds.mk scripts/gate_sims.mk scripts/reset_check.mk scripts/physical_checks.mk scripts/ir_em.mk \
-	flow/views.mk
+	flow/views.mk scripts/power.mk

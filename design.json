@@ -74,8 +74,8 @@
       "+test=slip",
       "+test=bist",
       "+test=workload",
-      "+test=testmode",
-      "+test=trigpol"
+      "+test=trigpol",
+      "+test=live"
     ]
   },
   "spec": "doc/spec.rst",

@@ -134,6 +134,12 @@ E5        The mask list compares revision B with a rebuilt    medium    A digest
                                                                         by ``make gds-layers-bad``).
 ========  ==================================================  ========  ============================================  ==============================================
 
+The make targets that cover E2 to E5 (``make signoff-revb``,
+``own-checks-revb``, ``gds-layers``) belong to revision B's build and stay at
+release 1.1's commit ``55b420c``. Main builds revision C, where E1 is
+covered as ordinary RTL by ``test=trigpol`` and the planted fault
+``trigpol_level_edge``.
+
 The trig level wire
 ~~~~~~~~~~~~~~~~~~~
 
@@ -154,3 +160,45 @@ the synchronizer output and the level buffer:
 The net named ``u_core.trig_level`` in the layout of revision B therefore
 carries the raw level, which the RTL of revision B calls ``trig_sync``. The
 polarized level that the RTL calls ``trig_level`` is the new short net.
+
+Revision C plan
+---------------
+
+Revision C is a new mask set with revision B's function and ID 0xDD53, built
+from the RTL, that recovers power at the peak workload. It comes in two
+steps: the groundwork (function, builds, a first layout and a power
+breakdown) and the power step, with the top-level testbench locked between
+them. Its plan was reviewed in the same way and gave F1 to F5. Until the
+power step lands, the rows of F2 to F5 name what the groundwork already
+covers and what the power step must cover.
+
+========  ==================================================  ========  ============================================  ==============================================
+Finding   Failing case                                        Severity  Fix or reason for none                        Covering test or run
+========  ==================================================  ========  ============================================  ==============================================
+F1        The expected ID lives in the bench file, not in     high      The groundwork takes revision B's runs and    All twelve runs pass on revision C's RTL and
+          the model. A bench locked at revision B reads                 ID 0xDD53 into the bench, and only that       in gate-level simulation with ID 0xDD53 (runs
+          0xDD53 on revision C and fails the spi, resets,               bench is locked before any power change.      R21 and R22), then ``signoff run --only
+          bist and trigpol runs on RTL and netlist.                                                                   lock,design,bench`` on the locked files.
+F2        Registers with no reset and no load enable (hop     high      A unit's gate stays open while its domain is  Groundwork: ``test=live`` switches every
+          and oscillator read enables, the oscillator's                 in reset and for its pipeline depth after     modulation source, PWM, ENDMODE and FMODE
+          output, the AM gain) reach their idle values only             its use ends. Otherwise only registers that   during runs and soft-resets each domain during
+          by being clocked. Gated after reset they stay                 already hold under a load enable are gated.   a run, against the model, and fails on the
+          unknown, and a CTRL write that turns AM off                   The breakdown lists those registers per       planted faults ``live_oscillator_stopped`` and
+          mid-run freezes the last gain.                                unit.                                         ``live_am_gain_held``. ``make power-breakdown``
+                                                                                                                      lists the registers (run R21). Power step:
+                                                                                                                      the four-state check and gate-level runs from
+                                                                                                                      all ones on the gated netlist.
+F3        Sign-off's window keeps the sweep, log,             high      The power target is set lever by lever from   Groundwork: ``make power-breakdown`` on run
+          interpolator, depth and oscillator busy, so a                 a measured breakdown of revision C's first    R21 by class and unit, at the peak and for
+          gate saves little there, and sign-off leaves                  layout, with a continuous-wave figure beside  a continuous wave, agreeing with ``signoff``'s
+          glitches out.                                                 it.                                           power. Power step: each lever's trial with
+                                                                                                                      ``signoff run --only power``.
+F4        The worst path starts in the register file, and a   medium    CTRL's mode fields and near-critical launch   Power step: ``make report-corner`` after the
+          gate in its launch clock adds insertion that the              registers stay ungated, or their gated        tree and on the final layout, and setup at
+          tree balances coarsely. The FIFO read select's                branch is tapped earlier. Hold delay goes     slow of at least +0.090 ns in ``signoff``.
+          hold cells come from a short branch into                      only on the short branch into ``sample[]``.   The breakdown of run R21 lists today's hold
+          ``sample[]``.                                                                                               cells and their paths.
+F5        A multiplier structure swapped after synthesis      medium    The structure is chosen from trial runs and   Power step: ``signoff run --only equiv,rtl``
+          leaves equivalence to prove 38 multipliers across             fixed in the RTL or in synthesis.             on the trial, with no undecided multiplier
+          two structures.                                                                                             point.
+========  ==================================================  ========  ============================================  ==============================================

@@ -9,8 +9,9 @@ every SPI word crosses into the core as a request that the core
 acknowledges. The function behind the registers is given in the
 Shannon-DDS specification.
 
-This specification covers revisions A and B. They differ only in the ID
-value and in CTRL.TRIGPOL, which revision B adds.
+This specification covers revisions A, B and C. Revision B adds
+CTRL.TRIGPOL, and revision C has revision B's function on a new mask set.
+Otherwise the revisions differ only in the ID value.
 
 Ports
 -----
@@ -144,8 +145,9 @@ access types are:
 =======  ===========  ======  ======  =========================================
 Address  Name         Access  Reset   Content
 =======  ===========  ======  ======  =========================================
-0x00     ID           R       0xDD52  chip identifier, revision in [7:0],
-                                      0xDD51 in revision A
+0x00     ID           R       0xDD53  chip identifier, revision in [7:0],
+                                      0xDD51 in revision A, 0xDD52 in
+                                      revision B
 0x01     CTRL         RW      0x0000  run control and modes (below)
 0x02     STATUS       R, W1C  0x0000  state and sticky flags (below)
 0x03     BIST         R, W    0x0000  start, done and fail bits (below)
@@ -197,8 +199,8 @@ Bits   Field     Meaning
 9:8    FMSRC     FM source (0 off, 1 oscillator, 2 ADC, 3 off)
 11:10  PMSRC     PM source, coded as FMSRC
 13:12  AMSRC     AM source, coded as FMSRC
-14     TRIGPOL   revision B only, 1 makes ``trig`` active low with the falling
-                 edge as its active edge
+14     TRIGPOL   revisions B and C, 1 makes ``trig`` active low with the
+                 falling edge as its active edge
 15     none      reads 0
 =====  ========  =============================================================
 
@@ -366,22 +368,37 @@ write                               stage samples up to two edges before the
                                     Later edges start the run.
 Write of CTRL that changes TRIGPOL  No edge is seen. A write of ARM that
 while ``trig`` is steady            also changes TRIGPOL leaves the engine
-(revision B)                        armed and starts no run, at either level
+(revisions B and C)                 armed and starts no run, at either level
                                     of ``trig`` and whether or not the
                                     engine was armed before. A write of RUN
                                     that changes TRIGPOL during a list run
                                     with LISTTRIG gives no list step.
 Change of ``trig`` against a write  A change that the first synchronizer
-that changes TRIGPOL (revision B)   stage samples at the edge before the
-                                    core executes the write, or later, is
+that changes TRIGPOL (revisions B   stage samples at the edge before the
+and C)                              core executes the write, or later, is
                                     judged with the new polarity, and an
                                     earlier one with the old. It starts an
                                     armed run or steps a list if it is an
                                     active edge under that polarity. The
                                     order is free, since the host cannot
                                     see these edges.
-Configuration write during a run    Accepted. It takes effect within a few
-                                    cycles, at a sample that is not
+Write of CTRL during a run that     The new value shows at one sample, the
+changes FMSRC, PMSRC, AMSRC, PWM    same for both lanes. Every DAC word
+or ENDMODE, or FMODE from list to   before it follows the old value and
+log sweep or FSK, or from FSK to    every word from it on the new one. That
+log sweep                           sample's word is loaded into the pad
+                                    registers at one of the 32 ``clk``
+                                    edges after the last rising edge of
+                                    ``spi_sck`` of the word. The phase, the
+                                    sweep, the list position and the
+                                    oscillator run on without a restart.
+Write of CTRL during a run that     The frequency of a few samples around
+changes FMODE in another way        the change is not specified, and so
+                                    the phase of the rest of the run. The
+                                    host stops the run to make such a
+                                    change.
+Other configuration write during a  Accepted. It takes effect within a few
+run                                 cycles, at a sample that is not
                                     specified (specification, Run control).
 Configuration write during BIST     Accepted.
 List step and FSK key               They never meet, because FMODE chooses
@@ -421,9 +438,15 @@ ADC or SPI soft reset during BIST   The BIST goes on.
                                     reset until ``spi_csn`` rises, and the
                                     first frame that starts after that is
                                     decoded in full.
+SPI soft reset while running        The run goes on undisturbed.
 ADC soft reset while running        The FIFO restarts unfilled. Until it fills
                                     again the interpolator repeats its last
                                     sample. FIFOREPEAT stays clear, since the
                                     side is unfilled, and the reset sets no
-                                    FIFODROP.
+                                    FIFODROP. A source that takes the ADC
+                                    gives values that are not specified
+                                    until the run stops or a CTRL write
+                                    takes that source to the oscillator or
+                                    off. While no source takes the ADC the
+                                    DAC words do not change.
 ==================================  ==========================================

@@ -15,7 +15,9 @@ specification.
 
 Release 1.0 is revision A. Revision B is a metal-only change of it that adds
 the trigger polarity bit CTRL.TRIGPOL (see `Trigger polarity`_) and reads its
-own ID. The two revisions are otherwise the same.
+own ID. Revision C is a new mask set with revision B's function, built from
+the RTL in one flow, and reads ID 0xDD53. The revisions are otherwise the
+same.
 
 Conventions
 -----------
@@ -50,7 +52,11 @@ clear, or at a core reset. ARM in the same write arms the engine again.
 The DAC pads show the offset code from the next edge on. The configuration
 registers are read while the engine runs, so a write to them during a run
 takes effect within a few cycles, at a sample that is not specified. The
-host must change them only while the engine is stopped.
+host must change them only while the engine is stopped. The exception is a
+CTRL write of the modulation sources, PWM or ENDMODE, or of FMODE from list
+to log sweep or FSK or from FSK to log sweep. It takes effect at one sample,
+within a window that the interface specification gives (Where requests
+meet), and the phase, sweep, list and oscillator run on.
 
 While the engine runs, every table is read every cycle, whatever the mode,
 so that the supply current does not depend on the mode. This is also the
@@ -60,10 +66,10 @@ Trigger polarity
 ~~~~~~~~~~~~~~~~
 
 In revision A ``trig`` is active high and its active edge is the rising
-edge. Revision B adds CTRL.TRIGPOL. At 0, its reset value, ``trig`` acts as
-in revision A. At 1 the low level is active and the falling edge is the
-active edge, for the start of an armed run, the list step and the FSK key
-alike. ``rst_n`` and a core soft reset clear TRIGPOL.
+edge. Revision B adds CTRL.TRIGPOL, and revision C keeps it. At 0, its reset
+value, ``trig`` acts as in revision A. At 1 the low level is active and the
+falling edge is the active edge, for the start of an armed run, the list
+step and the FSK key alike. ``rst_n`` and a core soft reset clear TRIGPOL.
 
 The edge detector keeps the synchronized level ``y`` of ``trig`` as it comes
 from the pad and applies the TRIGPOL value ``P`` that the core holds to both
@@ -800,19 +806,10 @@ All flops are rising-edge, so no chain changes clock edge. The chains are
 listed in ``reports/scan_chains.rpt`` of the flow's build folder, and
 ``make scan-shift`` flushes all four through the final netlist.
 
-Revision B keeps the chains of revision A, with the same flops in the same
-order. The TRIGPOL flop is the spare scan flop that the ECO wires into the
-register file, and it is not stitched into a chain. Its scan input and scan
-enable keep their tie, so it works as a functional register in shift and
-capture too, and no pattern can load or observe it. Its function is covered
-by the functional testbench (``test=trigpol``).
-
-* The scan input of ``cmd_wdata[7]`` sat on the synchronized ``trig`` level
-  behind the level buffer, which revision B feeds from the new XOR2. It is
-  moved to the synchronizer output ahead of the XOR2, so the chain keeps its
-  order and does not depend on TRIGPOL.
-* ``make own-checks-revb`` runs the scan shift on revision B's final netlist
-  with revision A's chain report.
+In revision C the TRIGPOL flop is an ordinary register of the register
+file, stitched like every other flop. Revision B (release 1.1) kept
+revision A's chains and left its TRIGPOL flop, a spare scan flop, outside
+them.
 
 Spares and decap
 ----------------

@@ -13,28 +13,51 @@ edge, so the start edge is known to the cycle.
 Runs
 ----
 
-Figures are from the bench of the release run R16 at commit ``d20193c``.
-Seconds are CPU time in Verilator, on a machine that other work shared.
+Figures are from run R22, on the bench as it was locked for revision C, on
+a machine that other work shared. Seconds are CPU time in Verilator.
 
-=================  =======================================================================================================================  =======  =======
-Run                Covers                                                                                                                   Cycles   Seconds
-=================  =======================================================================================================================  =======  =======
-``test=linear``    linear sweeps with restart, reverse and hold, both signs of rate, constant frequency, PWM                                211,899  1.51
-``test=log``       log sweep on both lanes with 2^x tables                                                                                  231,394  1.67
-``test=hop``       list hops by DWELL and by ``trig``, FSK by the ``trig`` level                                                            200,479  1.30
-``test=modint``    internal oscillator as FM, PM and AM source, alone and together                                                          231,029  1.71
-``test=modext``    ADC as FM, PM and AM source, and a second run soon after a stop                                                          232,719  1.59
-``test=spi``       every register, the table window on every table, frames cut short and back to back, no alias above 0x3F                  868,177  5.77
-``test=resets``    each reset alone and together, at the minimum length, from random state, in mid-traffic and in each cycle of a transfer  295,822  2.15
-``test=slip``      ``adc_clk`` 1.5% fast and slow, discards and repeats                                                                     188,792  1.47
-``test=bist``      BIST pass, start rejected while running, table and RUN writes rejected during BIST                                       57,937   0.44
-``test=workload``  the peak workload, every table loaded in full                                                                            361,531  2.19
-``test=testmode``  SPI and FIFO clocked from ``clk`` in test mode, reset bypass                                                             4,930    0.04
-=================  =======================================================================================================================  =======  =======
+=================  =======================================================================================================================  =========  =======
+Run                Covers                                                                                                                   Cycles     Seconds
+=================  =======================================================================================================================  =========  =======
+``test=linear``    linear sweeps with restart, reverse and hold, both signs of rate, the most negative and most positive RATE, constant      216,649    1.03
+                   frequency, PWM
+``test=log``       log sweep on both lanes with 2^x tables                                                                                  231,394    1.67
+``test=hop``       list hops by DWELL and by ``trig``, FSK by the ``trig`` level                                                            200,479    0.92
+``test=modint``    internal oscillator as FM, PM and AM source, alone and together                                                          231,029    0.94
+``test=modext``    ADC as FM, PM and AM source, and a second run soon after a stop                                                          232,719    1.33
+``test=spi``       every register, the table window on every table, frames cut short and back to back, no alias above 0x3F, frames at     1,035,547  4.36
+                   5 MHz and 1 MHz, runs started by a RUN write and checked from their first sample, a RUN write and a stop write against
+                   a ``trig`` edge in each cycle around their execution
+``test=resets``    each reset alone and together, at the minimum length, from random state, in mid-traffic and in each cycle of a transfer  295,822    1.95
+``test=slip``      ``adc_clk`` 1.5% fast and slow, discards and repeats                                                                     188,792    0.72
+``test=bist``      BIST pass, start rejected while running, table and RUN writes rejected during BIST; then SPI and FIFO clocked from       62,707     0.37
+                   ``clk`` in test mode and the reset bypass
+``test=workload``  the peak workload, every table loaded in full                                                                            361,531    2.21
+``test=trigpol``   TRIGPOL read-back, starts on a rising and a falling edge, TRIGPOL written while armed and during a list run with         29,319     0.21
+                   ``trig`` steady high and low, FSK keyed by ``trig`` low, TRIGPOL cleared by ``rst_n`` and a core soft reset
+``test=live``      every modulation source, PWM, ENDMODE and the allowed FMODE changes switched during runs, SPI and ADC soft resets        270,030    0.96
+                   under a run from the oscillator, an ADC soft reset under AM from the ADC, a core soft reset during a run
+=================  =======================================================================================================================  =========  =======
 
-All eleven runs take 19.8 s of simulation. The workload prints
-``FIGURE sample_rate_msps 200.0``, since 2 words per 10 ns cycle matched the
-model over its 10,000-cycle window.
+The twelve runs, the most that ``signoff`` allows in one bench, take 16.7 s
+of simulation. The test mode part therefore shares the BIST run. The workload prints ``FIGURE sample_rate_msps 200.0``, since 2 words per
+10 ns cycle matched the model over its 10,000-cycle window.
+
+Writes whose sample is not known
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A CTRL write during a run, and a RUN write that starts one, act at an edge
+that the host cannot know to the cycle, because the request crosses from
+``spi_sck`` to ``clk``. The bench then follows one copy of the model for
+each edge that the interface specification allows and drops a copy at its
+first DAC word that differs. A failure is reported when no copy fits. For a
+CTRL write the window is the 32 edges after the word's last ``spi_sck``
+edge (interface specification, Where requests meet), and after it one
+fitting copy is kept. In the bench's runs the sample showed 9 edges after
+that ``spi_sck`` edge for AM and PWM, 14 for PM and for the change to log
+sweep, 16 for FM and 18 for the change from list to FSK. A RUN write is
+given 20 start edges from the word's 23rd ``spi_sck`` edge, and it started
+its run at the 10th.
 
 The datapath bench (``make datapath``) instantiates ``dds_core``, probes the
 FIFO read strobe and measured 15 cycles for FM, 13 for PM and 8 for AM in
@@ -44,8 +67,9 @@ a copy of the RTL whose FIFO read register skips samples.
 Mutants
 -------
 
-In run R16 the mutants check caught 30 of 30 in the whole draw and 19 of 20
-in control logic, and 4 more were proved to change no output. The one
+In run R22 on the locked bench the mutants check caught 30 of 30 in the
+whole draw and 19 of 20 in control logic, and 4 more were proved to change
+no output, as in run R16. The one
 survivor stops the start edge from clearing the interpolator's warm-up flag,
 which lets two products of the previous run into the modulation registers.
 It shows at the pins only when ``trig`` is sampled up to two edges before
@@ -74,41 +98,58 @@ What the runs do not cover
 
 * A request that arrives during the 16 cycles of a core soft reset. At
   20 MHz the next SPI word comes at least 800 ns later.
-* The exact DAC words between an ADC soft reset and the next run.
-* FIFODROP against a full FIFO in functional mode. The testmode run reaches
-  it with the write side on ``clk``.
-* A RUN write and a ``trig`` edge in the same cycle, configuration changes
-  during a run, RATE of -2^47, SPI slower than 20 MHz.
+* The DAC words from an ADC soft reset under a source that takes the ADC
+  until that source is switched away or the run stops. The interface
+  specification leaves them unspecified, and ``test=live`` checks the words
+  after the switch.
+* FMODE changes during a run other than from list to log sweep or FSK and
+  from FSK to log sweep, and writes of the other configuration registers
+  during a run. The interface specification leaves their samples
+  unspecified, so the host stops the run for them.
+* FIFODROP against a full FIFO in functional mode, where the discard at the
+  high mark keeps the FIFO from filling. The BIST run reaches it in test
+  mode, with the write side on ``clk``.
 * In test mode the DAC words are not compared with the model, only the
   ``dac_clk`` timing.
-* In revision B, a ``trig`` change in the cycles around a write that
-  changes TRIGPOL, whose outcome the interface specification leaves free.
+* A ``trig`` change in the cycles around a write that changes TRIGPOL, whose
+  outcome the interface specification leaves free.
+* A RUN write accepted in the same cycle as a ``trig`` start that asked for
+  a second start would restart the run one cycle later. That run is the same
+  at the pins as one that started one cycle later, so no test from the pins
+  can see it. The sweep of ``trig`` edges in ``test=spi`` reaches that cycle.
 
 Planted faults
 --------------
 
-``signoff``'s faults check plants four patches from ``tests/cases/`` in a
-copy of the project. Run R16 planted the first three, and each was caught:
+``signoff``'s faults check plants eight patches from ``tests/cases/`` in a
+copy of the project, and run R22 caught each on the locked bench:
 
 * A logical shift in the output stage's offset add fails ``test=linear``.
 * Lane phase registers with an asynchronous reset trip the SRAM wrappers'
   pin hold assertion in ``test=resets`` (sine0), which is the check for an
   asynchronous reset moving an enabled SRAM's pins.
 * A FIFO read register that skips samples fails the datapath bench.
-
-The fourth, ``interp_warm_up_kept``, came after the release with the unit
-bench of the interpolator (see Mutants). It plants the surviving mutant and
-expects ``make interp-unit`` to fail, and a faults run after R16 caught it.
-Revision B's configuration plants the same four, and it rebuilds the patched
-copy of revision B (``make revb-sources``) before each bench fault.
+* ``interp_warm_up_kept`` plants the surviving mutant and expects
+  ``make interp-unit`` to fail (see Mutants).
+* ``trigpol_level_edge``, the edge detector of finding E1 that keeps the
+  level with the polarity applied, fails ``test=trigpol`` at a run that
+  starts with no edge at the pin.
+* ``live_oscillator_stopped`` stops the oscillator while no source selects
+  it, and fails ``test=live`` when FM is switched to the oscillator.
+* ``live_am_gain_held`` loads the AM gain only while a source is selected.
+  It fails ``test=linear`` at its first sample, since the gain is then never
+  loaded, and stands for the frozen gain of finding F2.
+* ``run_write_restart`` restarts a run on a RUN write while running, and
+  fails ``test=spi`` where a ``trig`` edge has started the run before the
+  write.
 
 Coverage and gate-level simulation
 ----------------------------------
 
-Run R16 measured 100% of the RTL's 716 lines and 341 branches over the
-eleven runs. The synthesized netlist and the final netlist of the routed
-layout each passed all eleven runs from three random starts and from all
-ones.
+Run R22 measured 100% of the RTL's 718 lines and 341 branches over the
+twelve runs. The synthesized netlist and the final netlist of run R21's
+routed layout each passed all twelve runs from three random starts and from
+all ones (run R22).
 
 Project checks on the final layout
 ----------------------------------
@@ -158,76 +199,12 @@ The pad table of the integration notes is generated, not checked. Its
 generator refuses a pad list that it cannot parse, and ``make pad-table-bad``
 shows it refusing one.
 
-Revision B
-----------
+Earlier revisions
+-----------------
 
-Revision B's testbench is revision A's with ``eco/revision_b_bench.patch``
-applied, which adds CTRL.TRIGPOL and the new ID to the bench and the model.
-``make revb-sources`` applies it with the RTL patch to a copy in
-``build/revb/src``, and ``make bench-revb`` runs the twelve runs of
-``eco/design.json`` in CI as well as in sign-off. They are the eleven above
-and one more:
-
-================  ==========================================================  =======  =======
-Run               Covers                                                      Cycles   Seconds
-================  ==========================================================  =======  =======
-``test=trigpol``  TRIGPOL read-back, starts on a rising and on a falling      29,319   0.194
-                  edge, TRIGPOL written by an arming write and while armed
-                  at both levels of ``trig`` with no start, written during a
-                  list run with ``trig`` steady high and low with no step,
-                  FSK keyed by ``trig`` low, TRIGPOL cleared by ``rst_n``
-                  and by a core soft reset
-================  ==========================================================  =======  =======
-
-The figures are from ``make bench-revb`` at commit ``918dab0``. In that run
-``test=trigpol`` checked 32,830 DAC words, the eleven runs of revision A
-passed with the same cycle counts as in run R16, and all twelve took 17.7 s
-of simulation.
-
-The new run fails on revision A's RTL at the first read of ID, and on a copy
-of the RTL with the edge detector of finding E1 (Design review, Revision B
-plan) at a run that starts with no edge at the pin. The faults check of
-revision B plants that edge detector (``revb_e1_edge_detector``, from
-``tests/cases/revb_e1_edge_detector.patch``). In the development runs kept
-with run record R17 the first errors were::
-
-   read of 00 word 0: expected dd52, seen dd51
-   DAC cycle 13220 sample 616: expected lane0 1f57 lane1 1f57, seen lane0 326d lane1 326d
-
-Revision B's project checks
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``make signoff-revb`` runs ``signoff`` on ``signoff/shannon_dds_revb.toml``
-and then ``make own-checks-revb``, which runs every check of the table above
-on revision B's final layout (``build/revb/flow/7_final.*``) and its sign-off
-results, with its summary in ``build/signoff/revb_own``. The ECO's list of
-used spares (``spares_used.tsv``) reaches the checks that count spares, and
-a check that cannot read it fails. The checks differ from revision A's as
-follows.
-
-=====================  ==============================================================================
-Check                  In revision B
-=====================  ==============================================================================
-``spares``             Ties, area, group contents and the 150 um reach are judged on the unused
-                       spares alone. Used spares count as standard cells, and each of their inputs
-                       must have a driver. A group that gave cells to the ECO is listed with what it
-                       keeps instead of failing the contents rule.
-``utilization``        Used spares count as standard cells.
-``reset-four-state``   Every used spare flop is checked as a control flop besides the flops selected
-                       by register name, which covers the TRIGPOL flop. The bad inputs are revision
-                       A's and a copy with the reset of every used spare flop tied off, in which
-                       each of those flops must be reported unknown.
-``scan-shift``         Revision B's final netlist with revision A's chain report. The TRIGPOL flop
-                       is in no chain and is covered by ``test=trigpol`` alone.
-``bist-gate``          Revision B's final netlist with the patched bench and model.
-``datapath``           Revision B's RTL copy.
-``check-floorplan``    Revision A's placed database, because a metal-only change moves no cell,
-                       macro or pin.
-``gds-check``          Revision B's GDS against its own DEF.
-``check-views``        Views in ``build/revb/views`` (Hand-off views, Revision B).
-=====================  ==============================================================================
-
-The other checks run unchanged on revision B's database, DEF and sign-off
-results. The coverage, mutants and gate-level runs of revision B, and every
-figure of its own checks, come from the revision B release run (run record
-R19).
+Revision B's bench was revision A's with a patch applied to a copy, and
+revision B's project checks ran on its metal-fixed layout with the ECO's list
+of used spares. Both live at release 1.1's commit ``55b420c``, with their
+figures in run record R19. Main's bench is revision B's bench with ID
+0xDD53 and the changes described above, and the TRIGPOL run counts among
+its twelve.

@@ -228,35 +228,9 @@ Run time
 In the release run R16, ``make views check-views`` took 3 min 17 s after
 ``make signoff``, at two threads, while a corner report shared the machine.
 
-Revision B
-----------
+Earlier revisions
+-----------------
 
-Revision B's views are written by the same ``make views`` from revision B's
-final database. ``make own-checks-revb`` runs ``check-views`` and
-``check-views-bad`` with the settings below. Views that are missing or older
-than that database are built first in ``build/revb/views``, and then read
-back as described above.
-
-=================  ============================  ================================
-Setting            Revision A                    Revision B
-=================  ============================  ================================
-``VIEWS_DIR``      ``build/views``               ``build/revb/views``
-``FINAL_ODB``      ``build/flow/6_final.odb``    ``build/revb/flow/7_final.odb``
-``FINAL_DEF``      ``build/flow/6_final.def``    ``build/revb/flow/7_final.def``
-``FINAL_GDS``      ``build/flow/6_final.gds``    ``build/revb/flow/7_final.gds``
-``SIGNOFF_OUT``    ``build/signoff/full``        ``build/signoff/revb``
-``SCAN_REPORT``    the scan stage's chain        the same report of revision A
-                   report
-=================  ============================  ================================
-
-The SPEF files are copies of revision B's own sign-off extraction, and the
-manifest names ``7_final.odb``. The scan description is walked with
-revision A's chain report, because the ECO changes no chain. The TRIGPOL
-flop is a used spare scan flop outside every chain. It does not appear in the
-scan description, and a tester cannot load or observe it (specification,
-Scan chains). Each used spare drives a net in revision B, which leaves fewer
-spare outputs without an annotated driver in the SPEF check than in
-revision A.
-
-The figures of this document are from run R16 on revision A. Those of
-revision B are taken in the revision B release run (run record R19).
+Revision B's views were written by its release commit from its own final
+database, into ``build/revb/views`` (release 1.1, run record R19). Main
+writes revision C's views into ``build/views``.

@@ -91,6 +91,23 @@ name = "trigpol_level_edge"
 patch = "tests/cases/trigpol_level_edge.patch"
 fails = "bench"
 
+# A source switched on or off during a run must take its values as in a run that began with it.
+[[fault]]
+name = "live_oscillator_stopped"
+patch = "tests/cases/live_oscillator_stopped.patch"
+fails = "bench"
+
+[[fault]]
+name = "live_am_gain_held"
+patch = "tests/cases/live_am_gain_held.patch"
+fails = "bench"
+
+# A RUN write while running goes on without a restart.
+[[fault]]
+name = "run_write_restart"
+patch = "tests/cases/run_write_restart.patch"
+fails = "bench"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

@@ -70,6 +70,11 @@ package dds_model_pkg;
     bit     trig_key [HISTORY];          // with the TRIGPOL of its edge
     longint step_edges [$];
 
+    // CTRL WRITE DURING A RUN
+    bit [15:0] next_ctrl;
+    longint    next_ctrl_sample;         // first sample with next_ctrl, or -1
+    longint    ctrl_sample;              // sample that took the last next_ctrl
+
     // SAMPLE STATE
     longint    sample_count;
     bit [47:0] sweep_acc;
@@ -121,6 +126,9 @@ package dds_model_pkg;
       start_edge = 0;
       foreach (trig_pin[i]) trig_pin[i] = 0;
       foreach (trig_key[i]) trig_key[i] = 0;
+      next_ctrl = 0;
+      next_ctrl_sample = -1;
+      ctrl_sample = -1;
       sample_count = 0;
       sweep_acc = 0;
       sweep_rate = 0;
@@ -143,6 +151,7 @@ package dds_model_pkg;
 
     function void stop_run();
       running = 0;
+      next_ctrl_sample = -1;
     endfunction
 
     function bit active(longint edge_index);
@@ -410,6 +419,12 @@ package dds_model_pkg;
       bit [47:0] q [2];
       bit [13:0] code [2];
       longint    m;
+
+      if (next_ctrl_sample >= 0 && sample_count >= next_ctrl_sample) begin
+        ctrl = next_ctrl;
+        ctrl_sample = sample_count;
+        next_ctrl_sample = -1;
+      end
 
       t = start_edge + sample_count + sample_delay();
 

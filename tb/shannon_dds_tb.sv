@@ -86,6 +86,7 @@ class dds_bench;
 
   virtual dds_pins pins;
   dds_model        model;
+  dds_model        alternatives [$];      // other copies that still fit the DAC words
 
   // RUN BOOKKEEPING
   string  test_name = "";
@@ -93,6 +94,7 @@ class dds_bench;
   longint cycle_budget = 0;
   longint edge_count = 0;
   bit     check_enable = 0;
+  bit     live_write = 0;
   longint words_checked = 0;
   longint measure_first = -1;
   longint measure_last = -1;
@@ -142,6 +144,8 @@ class dds_bench;
     clk_rise_time = $realtime;
     edge_count = edge_count + 1;
     model.clk_edge(edge_count, pins.trig);
+    foreach (alternatives[i])
+      alternatives[i].clk_edge(edge_count, pins.trig);
     if (cycle_budget > 0 && edge_count > cycle_budget) begin
       fail($sformatf("watchdog: cycle budget %0d spent", cycle_budget));
       finish_bench();
@@ -152,6 +156,8 @@ class dds_bench;
     forever begin
       @(posedge pins.adc_clk);
       model.adc_edge(pins.adc_data);
+      foreach (alternatives[i])
+        alternatives[i].adc_edge(pins.adc_data);
       #(adc_half / 2.0);
       adc_index++;
       pins.adc_data = adc_code(adc_index);
@@ -198,9 +204,26 @@ class dds_bench;
     data_first_change = -1.0;
   endfunction
 
+  // Copies of the model whose word differs are dropped, and a failure is
+  // reported only when no copy fits.
+  function void keep_fitting_models();
+    dds_model fitting [$];
+    if (pins.dac_data === model.dac_word)
+      fitting.push_back(model);
+    foreach (alternatives[i])
+      if (pins.dac_data === alternatives[i].dac_word)
+        fitting.push_back(alternatives[i]);
+    if (fitting.size() > 0) begin
+      model = fitting.pop_front();
+      alternatives = fitting;
+    end
+  endfunction
+
   function void check_dac();
     check_dac_timing();
     if (!check_enable) return;
+    if (alternatives.size() > 0)
+      keep_fitting_models();
     if (pins.dac_data !== model.dac_word) begin
       fail($sformatf("DAC cycle %0d sample %0d: expected lane0 %04h lane1 %04h, seen lane0 %04h lane1 %04h",
                      edge_count, edge_count - model.first_output_edge(),
@@ -290,6 +313,7 @@ class dds_bench;
     table_word = 0;
     stage_known = '{0, 0, 0};
     expected_sticky = 0;
+    alternatives.delete();
     model.stop_run();
     model.ctrl = 0;
     model.offset = 0;
@@ -415,7 +439,8 @@ class dds_bench;
           expected_sticky[STATUS_RUNREJ] = 1;
         end else begin
           shadow_ctrl = {1'b0, value[14:2], 2'b00};
-          model.ctrl = shadow_ctrl;
+          if (!live_write)
+            model.ctrl = shadow_ctrl;
           if (value[CTRL_RUN]) begin
             shadow_running = 1;
             shadow_armed = 0;
@@ -476,6 +501,7 @@ class dds_bench;
   endfunction
 
   // SPI HOST
+  real spi_half = 25.0;                  // half a spi_sck period, 20 MHz
   real spi_phase = 2.4;
   real spi_tail = 25.0;
   real spi_gap = 50.0;
@@ -539,7 +565,7 @@ class dds_bench;
     pins.spi_csn = 0;
     for (int k = 1; k <= edges; k++) begin
       pins.spi_mosi = (k <= mosi_bits.size()) ? mosi_bits[k - 1] : 1'b0;
-      #5.0;
+      #(spi_half - 20.0);
       early = pins.spi_miso;
       #19.9;
       late = pins.spi_miso;
@@ -548,7 +574,7 @@ class dds_bench;
       if (miso_check && k > 1 && early !== late)
         fail($sformatf("MISO changed less than 20 ns before rising edge %0d", k));
       miso_bits.push_back(late);
-      #25.0;
+      #(spi_half);
       pins.spi_sck = 0;
     end
     #(spi_tail);
@@ -880,6 +906,7 @@ class dds_bench;
     check_enable = 0;
     fifo_sure = fifo_flags();
     write_reg(REG_CTRL, shadow_ctrl & 16'hFFFC);
+    alternatives.delete();
     model.stop_run();
     wait_cycles(4);
     check_enable = 1;
@@ -896,6 +923,48 @@ class dds_bench;
     start_checked_run(cfg);
     wait_until_edge(model.first_output_edge() + samples);
     stop_run();
+  endtask
+
+  // START BY A WRITE
+  // A CTRL write with RUN set starts the run at the edge after the core
+  // executes it, which the host cannot know to the cycle. The bench follows
+  // one copy of the model for each start edge of a window that opens at the
+  // word's 23rd spi_sck edge. With trig_cycles 0 or more an active trig edge
+  // of width 3 rises that many cycles after the same spi_sck edge.
+  localparam int START_WINDOW = 20;
+
+  task start_by_write(bit [15:0] ctrl, int trig_cycles = -1);
+    longint   window_edge;
+    dds_model copies [$];
+    dds_model copy;
+    bit       polarity;
+    polarity = shadow_ctrl[CTRL_TRIGPOL];
+    fork
+      write_reg(REG_CTRL, ctrl | 16'h0001);
+      begin
+        repeat (23) @(posedge pins.spi_sck);
+        window_edge = edge_count;
+        for (int delay = 1; delay <= START_WINDOW; delay++) begin
+          copy = new model;
+          copy.start_run(window_edge + delay);
+          copies.push_back(copy);
+        end
+        model = copies.pop_front();
+        alternatives = copies;
+        if (trig_cycles >= 0) begin
+          repeat (trig_cycles + 1) @(negedge pins.clk);
+          pins.trig = !polarity;
+          repeat (3) @(negedge pins.clk);
+          pins.trig = polarity;
+        end
+      end
+    join
+    shadow_running = 1;
+    shadow_armed = 0;
+    wait_until_edge(window_edge + START_WINDOW + model.sample_delay() + 12);
+    $display("start by write: edge %0d after the word's 23rd spi_sck edge, %0d fitting copies",
+             model.start_edge - window_edge, alternatives.size() + 1);
+    alternatives.delete();
   endtask
 
   // trig activity during a run: FSK key levels or list steps
@@ -1009,6 +1078,19 @@ class dds_bench;
     cfg.stop = 48'hFFFF_FFFF_FFFF;
     cfg.rate = 48'h0003_3333_3333;
     checked_run(cfg, 300);
+
+    // the most negative and the most positive RATE, whose double step
+    // passes either bound at once
+    cfg.ctrl = ctrl_word(0, 1);
+    cfg.start = 48'h9000_0000_0000;
+    cfg.stop = 48'h2000_0000_0000;
+    cfg.rate = 48'h8000_0000_0000;
+    checked_run(cfg, 200);
+    cfg.ctrl = ctrl_word(0, 0);
+    cfg.start = 48'h1000_0000_0000;
+    cfg.stop = 48'hC000_0000_0000;
+    cfg.rate = 48'h7FFF_FFFF_FFFF;
+    checked_run(cfg, 200);
 
     // reverse with a falling first segment, clipped at the top
     cfg = default_config();
@@ -1264,6 +1346,7 @@ class dds_bench;
     bit [47:0]   entries [$];
     run_config   cfg;
     bit [6:0]    unmapped [7] = '{7'h05, 7'h06, 7'h07, 7'h1F, 7'h23, 7'h40, 7'h7D};
+    real         spi_rates [2] = '{100.0, 500.0};
 
     cycle_budget = 1400000;
 
@@ -1453,16 +1536,62 @@ class dds_bench;
     clear_status();
     check_status("STATUS after clearing");
 
-    // RUN written while armed starts the run
+    // RUN written while armed starts the run, checked from its first sample
     arm(cfg.ctrl);
-    check_enable = 0;
-    model.stop_run();
-    write_reg(REG_CTRL, cfg.ctrl | 16'h0003);
+    start_by_write(cfg.ctrl);
+    wait_cycles(100);
     expect_reg(REG_CTRL, cfg.ctrl | 16'h0001, "CTRL after RUN while armed");
     check_status("STATUS after RUN while armed");
     stop_run();
     expect_reg(REG_CTRL, cfg.ctrl, "CTRL after stop");
     check_status("STATUS stopped");
+
+    // RUN written while stopped
+    start_by_write(cfg.ctrl);
+    wait_cycles(100);
+    stop_run();
+
+    // RUN written while armed, with a trig edge from before to after the
+    // core executes it: one run starts at the earlier of the two
+    for (int cycles = 0; cycles <= 10; cycles++) begin
+      arm(cfg.ctrl);
+      start_by_write(cfg.ctrl, cycles);
+      wait_cycles(60);
+      expect_reg(REG_CTRL, cfg.ctrl | 16'h0001, "CTRL after RUN against a trig edge");
+      stop_run();
+    end
+
+    // a stop written while armed, with a trig edge around it: the engine
+    // ends stopped and no sample reaches the pads
+    for (int cycles = 0; cycles <= 10; cycles++) begin
+      arm(cfg.ctrl);
+      fork
+        write_reg(REG_CTRL, cfg.ctrl);
+        begin
+          repeat (23) @(posedge pins.spi_sck);
+          repeat (cycles + 1) @(negedge pins.clk);
+          pins.trig = 1;
+          repeat (3) @(negedge pins.clk);
+          pins.trig = 0;
+        end
+      join
+      wait_cycles(40);
+      expect_reg(REG_CTRL, cfg.ctrl, "CTRL after a stop against a trig edge");
+    end
+    check_status("STATUS stopped");
+
+    // frames at 5 MHz and 1 MHz
+    foreach (spi_rates[rate]) begin
+      spi_half = spi_rates[rate];
+      spi_gap = 2.0 * spi_half;
+      random_state();
+      check_registers();
+      load_random_entries(TABLE_HOP, 40, 2);
+      read_entries(TABLE_HOP, 40, 2);
+    end
+    spi_half = 25.0;
+    spi_gap = 50.0;
+    check_registers();
   endtask
 
   // TEST RESETS
@@ -1863,7 +1992,7 @@ class dds_bench;
     bit [15:0]   marker;
     bit [15:0]   value;
 
-    cycle_budget = 20000;
+    cycle_budget = edge_count + 20000;
     check_enable = 0;
     pins.scan_en = 0;
 
@@ -2080,6 +2209,174 @@ class dds_bench;
     check_rising_start(cfg, "a core soft reset");
   endtask
 
+  // TEST LIVE
+  // A CTRL write during a run shows at one sample that the host cannot know
+  // to the cycle. The bench follows one copy of the model for each sample of
+  // the window and keeps the copies whose words fit.
+  localparam int LIVE_WINDOW = 32;
+
+  task live_ctrl(bit [15:0] fields, string what);
+    bit [15:0] value;
+    longint    last_edge;
+    dds_model  sources [$];
+    dds_model  copies [$];
+    dds_model  copy;
+    value = fields | 16'h0001;
+    live_write = 1;
+    fork
+      write_reg(REG_CTRL, value);
+      begin
+        repeat (24) @(posedge pins.spi_sck);
+        last_edge = edge_count;
+        sources = alternatives;
+        sources.push_front(model);
+        foreach (sources[i])
+          for (int delay = 1; delay <= LIVE_WINDOW; delay++) begin
+            copy = new sources[i];
+            copy.next_ctrl = {1'b0, value[14:2], 2'b00};
+            copy.next_ctrl_sample = last_edge + delay - copy.first_output_edge();
+            copies.push_back(copy);
+          end
+        model = copies.pop_front();
+        alternatives = copies;
+      end
+    join
+    live_write = 0;
+    wait_until_edge(last_edge + LIVE_WINDOW + 2);
+    if (check_enable)
+      $display("live %s: DAC edge %0d after the word's last spi_sck edge, %0d fitting copies",
+               what, model.ctrl_sample + model.first_output_edge() - last_edge, alternatives.size() + 1);
+
+    // Copies that still fit after the window differ only in the sample at
+    // which a field showed that no word depended on, so one is kept.
+    alternatives.delete();
+  endtask
+
+  function run_config live_config(bit [15:0] ctrl);
+    run_config cfg;
+    cfg = default_config();
+    cfg.ctrl = ctrl;
+    set_sweep(cfg, 48'h6000_0000_0000, 48'h9000_0000_0000, 700);
+    cfg.list_first = 2;
+    cfg.list_last = 11;
+    cfg.dwell = 23;
+    cfg.fsk_a = 4;
+    cfg.fsk_b = 13;
+    cfg.osc_freq = 32'h0003_0000;
+    cfg.fm_depth = $urandom_range(32'h0010_0000, 32'h0080_0000);
+    cfg.pm_depth = 16'($urandom_range(8000, 65535));
+    cfg.am_depth = 16'($urandom_range(32768, 65535));
+    cfg.ampl = 16'hF000;
+    cfg.offset = random_offset(600);
+    cfg.duty = 32'h5000_0000;
+    return cfg;
+  endfunction
+
+  task fsk_window(bit [15:0] fields, string what, int cycles);
+    trig_toggling = 1;
+    fork
+      toggle_trig(3, 11);
+    join_none
+    live_ctrl(fields, what);
+    wait_cycles(cycles);
+    trig_toggling = 0;
+    @(negedge pins.clk);
+  endtask
+
+  task test_live();
+    run_config cfg;
+
+    cycle_budget = 520000;
+    load_sine_tables(1, 16);
+    load_log_tables(8);
+    load_random_entries(TABLE_SHAPE, 0, 256);
+    load_random_entries(TABLE_HOP, 0, 16);
+    adc_pattern = 1;
+
+    // log sweep: each source and field switched on and off while running
+    cfg = live_config(ctrl_word(1, 0));
+    start_checked_run(cfg);
+    wait_until_edge(model.first_output_edge() + 150);
+    live_ctrl(ctrl_word(1, 0, 0, 0, 1, 0, 0), "FM from the oscillator");
+    live_ctrl(ctrl_word(1, 0, 0, 0, 1, 0, 1), "AM from the oscillator");
+    live_ctrl(ctrl_word(1, 0, 0, 0, 1, 2, 1), "PM from the ADC");
+    live_ctrl(ctrl_word(1, 1, 0, 0, 1, 2, 1), "ENDMODE reverse");
+    live_ctrl(ctrl_word(1, 1, 0, 0, 2, 2, 1), "FM from the ADC");
+    live_ctrl(ctrl_word(1, 1, 0, 0, 2, 2, 2), "AM from the ADC");
+    live_ctrl(ctrl_word(1, 1, 0, 0, 2, 1, 2), "PM from the oscillator");
+    live_ctrl(ctrl_word(1, 1, 1, 0, 2, 1, 2), "PWM on");
+    wait_cycles(100);
+    live_ctrl(ctrl_word(1, 1, 0, 0, 2, 1, 2), "PWM off");
+    live_ctrl(ctrl_word(1, 1, 0, 0, 3, 1, 2), "FM off");
+    live_ctrl(ctrl_word(1, 1, 0, 0, 3, 1, 0), "AM off");
+    live_ctrl(ctrl_word(1, 1, 0, 0, 3, 3, 0), "PM off");
+    live_ctrl(ctrl_word(1, 2, 0, 0, 3, 3, 0), "ENDMODE hold");
+    wait_cycles(1500);
+    stop_run();
+
+    // the list by DWELL left for the sweep, and for FSK and then the sweep
+    cfg = live_config(ctrl_word(2, 1, 0, 0, 1, 1, 1));
+    start_checked_run(cfg);
+    wait_until_edge(model.first_output_edge() + 300);
+    live_ctrl(ctrl_word(1, 1, 0, 0, 1, 1, 1), "log sweep in place of the list");
+    wait_cycles(300);
+    stop_run();
+    cfg = live_config(ctrl_word(2, 1, 0, 0, 2, 2, 2));
+    start_checked_run(cfg);
+    wait_until_edge(model.first_output_edge() + 200);
+    fsk_window(ctrl_word(3, 1, 0, 0, 2, 2, 2), "FSK in place of the list", 300);
+    live_ctrl(ctrl_word(3, 1, 0, 0, 0, 2, 2), "FM off during FSK");
+    fsk_window(ctrl_word(3, 1, 0, 0, 2, 2, 2), "FM from the ADC during FSK", 200);
+    live_ctrl(ctrl_word(1, 1, 0, 0, 2, 2, 2), "log sweep in place of FSK");
+    wait_cycles(300);
+    stop_run();
+
+    // SPI and ADC soft resets leave a run from the oscillator as it is
+    cfg = live_config(ctrl_word(1, 1, 0, 0, 1, 1, 1));
+    start_checked_run(cfg);
+    wait_until_edge(model.first_output_edge() + 200);
+    spi_gap = spi_reset_gap;
+    write_reg(REG_SOFT_RESET, 16'(SOFT_SPI));
+    spi_gap = 50.0;
+    wait_cycles(200);
+    write_reg(REG_SOFT_RESET, 16'(SOFT_ADC));
+    wait_cycles(400);
+    stop_run();
+    model.flag_discard = 0;
+    model.flag_repeat = 0;
+    model.flag_drop = 0;
+    clear_status();
+
+    // an ADC soft reset under AM from the ADC, then AM switched off
+    cfg = live_config(ctrl_word(1, 1, 0, 0, 1, 0, 2));
+    start_checked_run(cfg);
+    wait_until_edge(model.first_output_edge() + 200);
+    check_enable = 0;
+    write_reg(REG_SOFT_RESET, 16'(SOFT_ADC));
+    wait_cycles(100);
+    live_ctrl(ctrl_word(1, 1, 0, 0, 1, 0, 0), "AM off after an ADC soft reset");
+    check_enable = 1;
+    wait_cycles(300);
+    stop_run();
+    model.flag_discard = 0;
+    model.flag_repeat = 0;
+    model.flag_drop = 0;
+    clear_status();
+    checked_run(cfg, 400);
+
+    // a core soft reset stops a run with every source on
+    cfg = live_config(ctrl_word(1, 1, 0, 0, 2, 1, 2));
+    start_checked_run(cfg);
+    wait_until_edge(model.first_output_edge() + 300);
+    soft_reset(SOFT_CORE);
+    wait_cycles(20);
+    check_enable = 1;
+    wait_cycles(100);
+    check_registers();
+    checked_run(cfg, 400);
+    check_status("STATUS at the end");
+  endtask
+
   // MAIN
   function new(virtual dds_pins pins);
     this.pins = pins;
@@ -2104,10 +2401,13 @@ class dds_bench;
       "spi":      test_spi();
       "resets":   test_resets();
       "slip":     test_slip();
-      "bist":     test_bist();
+      "bist": begin
+        test_bist();
+        test_testmode();
+      end
       "workload": test_workload();
-      "testmode": test_testmode();
       "trigpol":  test_trigpol();
+      "live":     test_live();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(20);
