@@ -4,6 +4,7 @@ import collections
 import json
 import os
 import re
+import subprocess
 import sys
 
 CLOCK_PINS = {"CLK", "GATE", "GATE_N"}
@@ -19,8 +20,56 @@ NO_RESIZE = {"sg13g2_fill", "sg13g2_decap"}
 SCAN_EQUIVALENT = {"sg13g2_sdfrbpq": "sg13g2_dfrbpq", "sg13g2_sdfrbp": "sg13g2_dfrbp"}
 INSTANCE_LINE = re.compile(r"^\s*((?:sg13g2|RM_IHPSG13)\w*)\s+\\?(\S+)\s*\(")
 YOSYS_TYPE = re.compile(r"\$_([A-Z]+)_([A-Z0-9]+)_")
-ENABLE_TYPES = {"DFFE", "SDFFE", "SDFFCE", "DFFSRE", "ALDFFE", "DLATCH"}
+ENABLE_TYPES = {"DFFE", "SDFFE", "SDFFCE", "DFFSRE", "ALDFFE"}
 SYNC_RESET_TYPES = {"SDFF", "SDFFE", "SDFFCE"}
+RTL_REGISTERS = {"$dff", "$dffe", "$adff", "$adffe", "$sdff", "$sdffe", "$sdffce", "$aldff", "$aldffe",
+                 "$dffsr", "$dffsre", "$dlatch", "$adlatch"}
+
+METHOD = """METHOD
+
+Power is OpenSTA's instance power at the typical corner (1.20 V, 25 C) on
+sign-off's parasitics, port loads and libraries. The peak window uses
+sign-off's own activity, and its total must agree with sign-off's power_mw
+within 1%.
+
+The clock network is every cell in the fan-in of a register, latch or SRAM
+clock pin and of the dac_clk pad, traced back through all inputs except a
+clock gate's enable and a clock mux's select, with the tree's dummy loads and
+dangling leaf buffers. Its row adds the clock-pin internal power of every
+register. That part is each register's internal power in a second
+evaluation in which every register pin except the clock holds zero activity
+at its own duty. The rest of the registers' power is the sequential row.
+
+A cell whose name, or for a register the name of its Q net, begins with
+u_core.<instance> belongs to that instance. Every other cell belongs to the
+unit of the endpoints (registers, SRAMs, clock network cells) that its output
+reaches through the fewest cells. Cells whose nearest endpoints lie in two
+or more units are in the shared row, and cells that reach only an output pad
+are in the port logic row.
+
+Register kinds come from the yosys cell type kept in each flop's name
+($_DFFE_PN0P_ and so on). The RTL's own registers are listed from yosys
+(read_slang, proc, memory, opt, opt_dff), and the netlist's flops are matched
+to them by name. An enable flop counts as idle when its Q does not
+toggle in the window. This overstates what a clock gate can stop, because a
+register that loads its own value again also looks idle, and a gate saves
+only the clock pins of the idle flops (idle_clock_pins_mw) and part of the
+leaf tree. Unheld registers have neither a reset nor a load enable and reach
+their idle value only by being clocked.
+
+Downsizing replaces each listed cell by the smallest drive of the same
+function with replace_cell and sums the power again with the same activity
+and wire parasitics. It ignores timing and the slews of the new cells.
+
+A multiplier's cone is the set of cells in the fan-in of its product
+register's D pins, back to registers, SRAM outputs and ports, so it includes
+the adder or shift that feeds the register. The depth unit's pm and gain
+registers each hold both lanes under one name.
+
+The CW window comes from the bench's SAIF. Verilator writes each net once,
+under one of its names, so every entry is mapped to its net through the
+layout's connectivity, and every pin of the net takes its density and duty.
+"""
 
 # Product registers of every multiplier, as named in the flat netlist
 MULTIPLIERS = [
@@ -139,12 +188,68 @@ def resize(arguments):
         every = int(drive > smallest[base][1])
         rows.append((name, master, origin, least, upsized if least != master else 0, every))
     write_tsv(arguments.output, ["instance", "master", "synthesized", "smallest", "upsized", "every"], rows)
+    added = sorted(set(final) - set(synthesized))
+    write_tsv(arguments.output + ".added", ["instance", "master"], [(name, final[name]) for name in added])
     summary = ", ".join(f"{key} {counts[key]}" for key in ("compared", "upsized", "other function", "absent"))
     with open(arguments.output + ".summary", "w") as handle:
         handle.write(summary + "\n")
     print("resize: " + summary)
     if counts["compared"] == 0:
         raise BreakdownError(f"no instance of {arguments.final} matches {arguments.synthesized} by name and function")
+
+
+# REGISTERS OF THE RTL
+
+def rtl_registers(arguments):
+    with open(arguments.design) as handle:
+        folder = os.path.dirname(os.path.abspath(arguments.design))
+        files = [os.path.join(folder, path) for path in json.load(handle)["files"]]
+    script = " ".join(f"read_liberty -lib {path};" for path in arguments.liberty)
+    script += (f" read_slang {' '.join(files)} --top {arguments.top}; hierarchy -top {arguments.top}; proc;"
+               f" memory; opt; opt_dff; opt_clean; write_json {arguments.output}.json")
+    result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
+    if result.returncode != 0:
+        raise BreakdownError("yosys failed: " + (result.stdout + result.stderr).strip().splitlines()[-1])
+    with open(arguments.output + ".json") as handle:
+        module = json.load(handle)["modules"][arguments.top]
+
+    # read_slang flattens the design, so a register's bits carry the names of
+    # every port they pass through. The name kept is the one inside an
+    # instance of the module whose file holds the register.
+    instance_of = collections.defaultdict(set)
+    pattern = re.compile(r"^\s*([a-z_0-9]+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*(u_\w+)\s*\(", re.M)
+    for path in files:
+        with open(path) as handle:
+            for match in pattern.finditer(handle.read()):
+                instance_of[match.group(2)].add(match.group(1))
+    names = collections.defaultdict(set)
+    for name, net in module["netnames"].items():
+        if net.get("hide_name"):
+            continue
+        for bit in net["bits"]:
+            if isinstance(bit, int):
+                names[bit].add(plain(name))
+    rows = []
+    for cell in module["cells"].values():
+        if cell["type"] not in RTL_REGISTERS:
+            continue
+        bits = cell["connections"]["Q"]
+        source = os.path.splitext(os.path.basename(cell["attributes"].get("src", "").split(":")[0]))[0]
+        candidates = set.union(set(), *(names[bit] for bit in bits if bit in names))
+
+        def inside(name):
+            scopes = [part for part in name.split(".")[:-1] if part.startswith("u_")]
+            return bool(scopes) and source in instance_of.get(scopes[-1], ())
+
+        ranked = sorted(candidates, key=lambda name: (not inside(name), -name.count("."), len(name)))
+        rows.append((re.sub(r"\[\d+\]$", "", ranked[0]) if ranked else "unnamed", cell["type"], len(bits)))
+    merged = collections.Counter()
+    for name, kind, width in rows:
+        merged[(name, kind)] += width
+    rows = [(name, kind, width) for (name, kind), width in merged.items()]
+    if not rows:
+        raise BreakdownError(f"yosys found no register in {arguments.design}")
+    write_tsv(arguments.output, ["register", "type", "bits"], sorted(rows))
 
 
 # CONNECTIVITY
@@ -187,7 +292,7 @@ class Netlist:
 
 # WINDOW ACTIVITY FROM THE BENCH
 
-def bench_window(log_path):
+def bench_window(log_path, partial=False):
     require(log_path)
     figures = {}
     passed = False
@@ -198,7 +303,11 @@ def bench_window(log_path):
                 figures[match.group(1)] = float(match.group(2))
             if line.strip() == "BENCH PASS":
                 passed = True
-    if not passed:
+    with open(log_path) as handle:
+        errors = [line.strip() for line in handle if line.startswith("ERROR") or line.startswith("%Error")]
+    if errors:
+        raise BreakdownError(f"{log_path}: {errors[0]}")
+    if not passed and not partial:
         raise BreakdownError(f"{log_path} has no BENCH PASS")
     for key in ("window_start_ns", "window_end_ns"):
         if key not in figures:
@@ -210,7 +319,7 @@ def bench_window(log_path):
 
 
 def saif_activity(arguments):
-    start, end = bench_window(arguments.log)
+    start, end = bench_window(arguments.log, arguments.partial)
     netlist = Netlist(arguments.nets)
     require(arguments.saif)
     scale = None
@@ -300,7 +409,7 @@ class Window:
                 if fields[0] == "TOTAL_W":
                     self.total = float(fields[1])
                 elif fields[0] == "DOWNSIZED":
-                    self.downsized[fields[1]] = (int(fields[2]), float(fields[3]))
+                    self.downsized[fields[1]] = (int(fields[2]), float(fields[3]), int(fields[4]))
                 elif fields[0] == "ORIGIN":
                     self.origins[fields[1]] = int(fields[2])
                 elif line.strip() == "POWER BREAKDOWN FINISHED":
@@ -369,9 +478,13 @@ def register_group(name, netlist):
 
 
 def register_kind(name):
+    if name.startswith("spare_"):
+        return "spare"
+    if name.startswith("scan_lockup"):
+        return "lockup latch"
     match = YOSYS_TYPE.search(name)
     if not match:
-        return None, None
+        return "unknown"
     kind, flags = match.groups()
     enable = kind in ENABLE_TYPES
     if kind in SYNC_RESET_TYPES or kind.startswith("DFFSR") or kind.startswith("ALDFF"):
@@ -382,7 +495,7 @@ def register_kind(name):
         reset = len(flags) >= 4
     else:
         reset = False
-    return enable, reset
+    return ("enable" if enable else "no enable") + (", reset" if reset else ", no reset")
 
 
 def named_unit(name):
@@ -453,6 +566,18 @@ class Design:
                 pending.append(input_net)
         if not clock:
             raise BreakdownError("no clock network cell found")
+
+        # Dummy loads and leaf buffers that drive no register are reached
+        # forward from the tree, through buffers and inverters only.
+        pending = [net for inst in clock for net in netlist.outputs.get(inst, [])]
+        while pending:
+            net = pending.pop()
+            for inst, pin in netlist.sinks.get(net, []):
+                if inst == "PORT" or inst in clock or self.classes[inst] != "combinational":
+                    continue
+                if re.match(r"^sg13g2_(buf|inv)_", self.info[inst][0]):
+                    clock.add(inst)
+                    pending += netlist.outputs.get(inst, [])
         return clock
 
     def assign_units(self):
@@ -541,7 +666,7 @@ def share(part, total):
 
 
 def mw(value):
-    return f"{milliwatts(value):.3f}"
+    return f"{round(milliwatts(value), 3) + 0.0:.3f}"
 
 
 def class_table(design, window):
@@ -589,54 +714,115 @@ def register_tables(design, window):
     for name in design.registers:
         groups[register_group(name, design.netlist)].append(name)
     register_rows = []
-    per_unit = collections.defaultdict(lambda: collections.Counter())
+    per_unit = collections.defaultdict(collections.Counter)
     power_unit = collections.defaultdict(lambda: collections.defaultdict(float))
     for group, names in sorted(groups.items()):
         unit = design.units[names[0]]
-        kinds = {register_kind(name) for name in names}
-        enable, reset = kinds.pop() if len(kinds) == 1 else (None, None)
+        kinds = collections.Counter(register_kind(name) for name in names)
         idle = [name for name in names if window.info[name][3] == 0.0]
-        power = sum(window.of(names))
-        clock = window.clock_part(names)
-        if enable is None:
-            kind = "unknown"
-        else:
-            kind = ("enable" if enable else "no enable") + (", reset" if reset else ", no reset")
-        register_rows.append([group, unit, kind, len(names), len(idle), mw(power), mw(clock)])
+        register_rows.append([group, unit, "; ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())),
+                              len(names), len(idle), mw(sum(window.of(names))), mw(window.clock_part(names))])
         counts = per_unit[unit]
         watts = power_unit[unit]
         counts["flops"] += len(names)
-        if enable:
-            counts["enable"] += len(names)
-            counts["idle enable"] += len(idle)
-            idle_power = sum(window.of(idle))
-            watts["idle enable"] += idle_power
-            watts["idle enable clock"] += window.clock_part(idle)
-        elif enable is False:
-            counts["quiet without enable"] += len(idle)
-        if enable is False and reset is False:
+        if kinds["no enable, no reset"]:
             counts["unheld registers"] += 1
-            counts["unheld flops"] += len(names)
-            watts["unheld"] += power
-        if enable is None:
-            counts["unknown"] += len(names)
+        for name in names:
+            kind = register_kind(name)
+            quiet = window.info[name][3] == 0.0
+            if kind.startswith("enable"):
+                counts["enable"] += 1
+                if quiet:
+                    counts["idle enable"] += 1
+                    watts["idle enable"] += sum(window.power[name])
+                    watts["idle enable clock"] += window.clock_pin[name]
+            elif kind.startswith("no enable") and quiet:
+                counts["quiet without enable"] += 1
+            if kind == "no enable, no reset":
+                counts["unheld flops"] += 1
+                watts["unheld"] += sum(window.power[name])
+            if kind in ("unknown", "spare", "lockup latch"):
+                counts["other"] += 1
     total = window.total
     unit_rows = []
-    for unit in sorted(per_unit, key=lambda unit: -power_unit[unit]["idle enable"]):
+    for unit in sorted(per_unit, key=lambda unit: (-power_unit[unit]["idle enable"], -power_unit[unit]["unheld"])):
         counts = per_unit[unit]
         watts = power_unit[unit]
         unit_rows.append([unit, counts["flops"], counts["enable"], counts["idle enable"],
                           mw(watts["idle enable"]), mw(watts["idle enable clock"]),
                           share(watts["idle enable"], total), counts["quiet without enable"],
-                          counts["unheld registers"], counts["unheld flops"], mw(watts["unheld"]), counts["unknown"]])
-    sums = ["total"] + [sum(int(row[i]) for row in unit_rows) for i in (1, 2, 3)]
-    idle_watts = sum(power_unit[unit]["idle enable"] for unit in per_unit)
-    idle_clock = sum(power_unit[unit]["idle enable clock"] for unit in per_unit)
-    sums += [mw(idle_watts), mw(idle_clock), share(idle_watts, total), sum(int(row[7]) for row in unit_rows),
-             sum(int(row[8]) for row in unit_rows), sum(int(row[9]) for row in unit_rows),
-             mw(sum(power_unit[unit]["unheld"] for unit in per_unit)), sum(int(row[11]) for row in unit_rows)]
+                          counts["unheld registers"], counts["unheld flops"], mw(watts["unheld"]), counts["other"]])
+    sums = ["total"]
+    for index in range(1, 12):
+        if index in (4, 5, 10):
+            key = {4: "idle enable", 5: "idle enable clock", 10: "unheld"}[index]
+            sums.append(mw(sum(power_unit[unit][key] for unit in per_unit)))
+        elif index == 6:
+            sums.append(share(sum(power_unit[unit]["idle enable"] for unit in per_unit), total))
+        else:
+            sums.append(sum(int(row[index]) for row in unit_rows))
     unit_rows.append(sums)
     return unit_rows, register_rows
+
+
+def register_list(title, rows, keep):
+    units = collections.defaultdict(list)
+    for group, unit, kind, flops, idle, *_ in rows:
+        count = keep(kind, int(flops), int(idle))
+        if count:
+            short = group[len("u_core."):] if group.startswith("u_core.") else group
+            short = short[len(unit) + 1:] if short.startswith(unit + ".") else short
+            units[unit].append(f"{short} ({count})")
+    lines = [title]
+    for unit in sorted(units):
+        text = f"  {unit}: " + ", ".join(units[unit])
+        while len(text) > 110:
+            cut = text.rfind(", ", 0, 110)
+            lines.append(text[:cut + 1])
+            text = "      " + text[cut + 2:]
+        lines.append(text)
+    return "\n".join(lines)
+
+
+def rtl_register_table(design, windows, path, register_rows, out):
+    require(path)
+    groups = collections.defaultdict(list)
+    for name in design.registers:
+        groups[register_group(name, design.netlist)].append(name)
+    netlist_unheld = {row[0] for row in register_rows if "no enable, no reset" in row[2]}
+    rows = []
+    listing = collections.defaultdict(list)
+    matched_unheld = set()
+    with open(path) as handle:
+        handle.readline()
+        for line in handle:
+            name, kind, bits = line.rstrip("\n").split("\t")
+            enable = kind.endswith("e") and kind != "$dlatch"
+            reset = kind.startswith(("$adff", "$sdff", "$aldff", "$dffsr", "$adlatch"))
+            flops = [flop for group, members in groups.items()
+                     if group == name or group.startswith(name + "[") or group.startswith(name + ".")
+                     for flop in members]
+            unit = named_unit(name) or "top"
+            rows.append([name, unit, kind, bits, len(flops)] + [mw(sum(window.of(flops))) for window in windows])
+            if not enable and not reset and not kind.endswith("latch"):
+                listing[unit].append(f"{name.split('.', 2)[-1]} ({bits})")
+                matched_unheld.update(group for group in netlist_unheld
+                                      if group == name or group.startswith(name + "[") or group.startswith(name + "."))
+    write_tsv(os.path.join(out, "rtl_registers.tsv"), ["register", "unit", "type", "bits", "netlist_flops"] +
+              [f"{window.name}_mw" for window in windows], rows)
+    count = sum(len(entries) for entries in listing.values())
+    lines = [f"Unheld registers of the RTL, as yosys reads it after proc, memory, opt and opt_dff ({count} registers, bits)"]
+    for unit in sorted(listing):
+        text = f"  {unit}: " + ", ".join(listing[unit])
+        while len(text) > 110:
+            cut = text.rfind(", ", 0, 110)
+            lines.append(text[:cut + 1])
+            text = "      " + text[cut + 2:]
+        lines.append(text)
+    others = sorted(netlist_unheld - matched_unheld)
+    lines.append(f"Unheld registers of the netlist that match no unheld register of the RTL by name: "
+                 f"{len(others)}" + (f" ({', '.join(others[:8])}{' and more' if len(others) > 8 else ''})" if others else ""))
+    return "\n".join(lines) + "\n"
 
 
 def hold_tables(design, windows):
@@ -659,6 +845,8 @@ def hold_tables(design, windows):
                 break
         if source in design.registers:
             start = register_group(source, netlist)
+        elif design.classes.get(source) == "pad":
+            start = "input pad"
         elif source.startswith("port "):
             start = source
         else:
@@ -709,8 +897,8 @@ def resize_tables(design, windows, resize_path):
         for window in windows:
             if column not in window.downsized:
                 raise BreakdownError(f"window {window.name} has no downsizing pass '{column}'")
-            count, watts = window.downsized[column]
-            row += [count, mw(watts), mw(window.total - watts), share(window.total - watts, window.total)]
+            count, watts, kept = window.downsized[column]
+            row += [count, kept, mw(watts), mw(window.total - watts), share(window.total - watts, window.total)]
         bound.append(row)
     return rows, bound
 
@@ -784,6 +972,10 @@ def report(arguments):
             deviation = (milliwatts(total) - figures["power_mw"]) / figures["power_mw"]
             text.append(f"Sign-off's power_mw is {figures['power_mw']:.3f} mW, and this breakdown sums to "
                         f"{milliwatts(total):.3f} mW ({100 * deviation:+.3f}%).")
+            registers = sum(window.of(design.registers))
+            text.append(f"Against sign-off's own groups, the clock tree cells give {mw(sum(tree))} mW (clock "
+                        f"{figures['clock_power_mw']:.3f}) and the registers with their clock pins {mw(registers)} mW "
+                        f"(sequential {figures['sequential_power_mw']:.3f}).")
             text.append("Sign-off's own groups: " + ", ".join(
                 f"{key.replace('_power_mw', '')} {figures[key]:.3f}" for key in
                 ("clock_power_mw", "sequential_power_mw", "combinational_power_mw", "macro_power_mw", "pad_power_mw")) +
@@ -802,14 +994,23 @@ def report(arguments):
         unit_rows, register_rows = register_tables(design, window)
         header = ["unit", "flops", "enable_flops", "idle_enable_flops", "idle_enable_mw", "idle_clock_pins_mw",
                   "idle_share_pct", "quiet_no_enable_flops", "unheld_registers", "unheld_flops", "unheld_mw",
-                  "unknown_kind_flops"]
+                  "spare_lockup_unknown_flops"]
         write_tsv(os.path.join(out, f"{window.name}_idle_units.tsv"), header, unit_rows)
         write_tsv(os.path.join(out, f"{window.name}_registers.tsv"),
                   ["register", "unit", "kind", "flops", "idle_flops", "total_mw", "clock_pins_mw"], register_rows)
         text.append(f"\nRegisters with a load enable that is idle in the {window.name} window, and registers with "
                     f"neither reset nor load enable (unheld)\n")
         text.append(format_table(header, unit_rows))
+        text.append("\n" + register_list(f"Enable registers with idle flops in the {window.name} window (idle flops)",
+                                         register_rows, lambda kind, flops, idle: idle if "enable, " in kind and
+                                         not kind.startswith("no enable") else 0))
         text.append("\n")
+
+    text.append(rtl_register_table(design, windows, arguments.rtl_registers, register_rows, out))
+    text.append(register_list("Unheld registers of the netlist, with neither reset nor load enable (flops)", register_rows,
+                              lambda kind, flops, idle: sum(int(part.rsplit(" ", 1)[1]) for part in kind.split("; ")
+                                                            if part.startswith("no enable, no reset"))))
+    text.append("\n")
 
     # HOLD CELLS AND REPAIR
     summary, rows, masters = hold_tables(design, windows)
@@ -837,9 +1038,31 @@ def report(arguments):
     text.append(format_table(header, rows[:25]))
     if len(rows) > 25:
         text.append(f"({len(rows) - 25} more rows in upsized_cells.tsv)")
+    require(arguments.resize + ".added")
+    groups = collections.defaultdict(list)
+    with open(arguments.resize + ".added") as handle:
+        handle.readline()
+        for line in handle:
+            name = line.split("\t")[0]
+            if name in design.info and design.classes[name] not in ("physical", "pad"):
+                match = re.match(r"^[A-Za-z]+(_[a-z]+)*", name)
+                if name.startswith("u_core."):
+                    prefix = "named from the RTL"
+                else:
+                    prefix = match.group(0) if match else "numbered"
+                groups[prefix].append(name)
+    rows = []
+    for prefix, members in sorted(groups.items(), key=lambda item: -len(item[1])):
+        rows.append([prefix, len(members), f"{sum(design.info[name][1] for name in members):.1f}"] +
+                    [mw(sum(window.of(members))) for window in windows])
+    added_header = ["name_prefix", "cells", "area_um2"] + [f"{name}_mw" for name in names]
+    write_tsv(os.path.join(out, "added_cells.tsv"), added_header, rows)
+    text.append("\nLogic cells of the layout that the synthesized netlist does not hold, by name prefix\n")
+    text.append(format_table(added_header, rows))
     header = ["replacement"]
     for name in names:
-        header += [f"{name}_cells", f"{name}_after_mw", f"{name}_saving_mw", f"{name}_saving_pct"]
+        header += [f"{name}_cells", f"{name}_dont_touch", f"{name}_after_mw", f"{name}_saving_mw",
+                   f"{name}_saving_pct"]
     write_tsv(os.path.join(out, "downsizing_bound.tsv"), header, bound)
     text.append("\nMost power that downsizing can give, ignoring timing\n")
     text.append(format_table(header, bound))
@@ -854,6 +1077,7 @@ def report(arguments):
     text.append("\nMULTIPLIERS\n")
     text.append(format_table(header, rows))
     text.append("")
+    text.append(METHOD)
 
     with open(os.path.join(out, "power_breakdown.txt"), "w") as handle:
         handle.write("\n".join(text) + "\n")
@@ -861,6 +1085,70 @@ def report(arguments):
     if failures:
         raise BreakdownError("; ".join(failures))
     print("POWER BREAKDOWN PASS")
+
+
+def compare(arguments):
+    reference = Window("sign-off", arguments.reference)
+    window = Window("saif", arguments.window)
+    netlist = Netlist(arguments.nets)
+    design = Design(reference, netlist)
+    require(arguments.activity)
+    require(arguments.net_activity)
+    ours = {}
+    with open(arguments.net_activity) as handle:
+        handle.readline()
+        for line in handle:
+            net, density, duty = line.rstrip("\n").split("\t")
+            ours[net] = float(density)
+    start, end = bench_window(arguments.log, partial=True)
+    toggle = 1e9 / (end - start)
+    entry = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
+    compared = 0
+    close = 0
+    differences = {}
+    with open(arguments.activity) as handle:
+        for line in handle:
+            match = entry.match(line.strip())
+            if not match:
+                continue
+            inst, _, pin = plain(match.group(1)).rpartition(".")
+            net = netlist.pin_net.get((inst, pin))
+            if net is None or net not in ours:
+                continue
+            compared += 1
+            theirs = float(match.group(2))
+            if abs(ours[net] - theirs) <= max(0.01 * theirs, 1.5 * toggle):
+                close += 1
+            else:
+                differences[net] = (theirs, ours[net])
+    if compared == 0:
+        raise BreakdownError(f"no pin of {arguments.activity} maps to a net of the SAIF window")
+    rows = []
+    tables = {}
+    for source in (reference, window):
+        table, _, _ = class_table(design, source)
+        tables[source.name] = {row[0]: float(row[4]) for row in table}
+    for label in tables["sign-off"]:
+        first, second = tables["sign-off"][label], tables["saif"][label]
+        change = f"{100 * (second - first) / first:+.2f}" if first else "n/a"
+        rows.append([label, f"{first:.3f}", f"{second:.3f}", change])
+    header = ["class", "signoff_activity_mw", "saif_activity_mw", "difference_pct"]
+    write_tsv(arguments.output + ".tsv", header, rows)
+    worst = sorted(differences.items(), key=lambda item: -abs(item[1][1] - item[1][0]))[:10]
+    deviation = (window.total - reference.total) / reference.total
+    text = [format_table(header, rows), "",
+            f"{close} of {compared} pins have a toggle density within 1% or one toggle in the window "
+            f"({toggle:.4g}/s) of sign-off's."]
+    if worst:
+        text.append("Largest differences (net, sign-off's density, ours, in transitions per second):")
+        text += [f"  {net} {theirs:.4g} {mine:.4g}" for net, (theirs, mine) in worst]
+    verdict = "PASS" if abs(deviation) <= MAX_DEVIATION else "FAIL"
+    text.append(f"WORKLOAD CHECK {verdict}: {100 * deviation:+.3f}% against sign-off's activity")
+    with open(arguments.output + ".txt", "w") as handle:
+        handle.write("\n".join(text) + "\n")
+    print("\n".join(text))
+    if verdict == "FAIL":
+        raise BreakdownError(f"the SAIF window's power is {100 * deviation:+.3f}% off sign-off's")
 
 
 def main():
@@ -876,17 +1164,32 @@ def main():
     command.add_argument("--log", required=True)
     command.add_argument("--nets", required=True)
     command.add_argument("--scope", required=True, type=lambda text: text.split("/"))
+    command.add_argument("--partial", action="store_true", help="the run stops at the window's end, before its verdict")
     command.add_argument("--output", required=True)
     command = commands.add_parser("report")
     command.add_argument("--window", action="append", required=True, help="NAME=FOLDER")
     command.add_argument("--reference", required=True, help="the window of sign-off's power")
     command.add_argument("--nets", required=True)
     command.add_argument("--resize", required=True)
+    command.add_argument("--rtl-registers", required=True)
     command.add_argument("--signoff-report", required=True)
     command.add_argument("--output", required=True)
+    command = commands.add_parser("rtl")
+    command.add_argument("--design", required=True, help="design.json")
+    command.add_argument("--top", required=True)
+    command.add_argument("--liberty", nargs="+", required=True, help="libraries of the kit cells and macros")
+    command.add_argument("--output", required=True)
+    command = commands.add_parser("compare")
+    command.add_argument("--reference", required=True, help="window folder on sign-off's activity")
+    command.add_argument("--window", required=True, help="window folder on the SAIF activity")
+    command.add_argument("--activity", required=True, help="sign-off's activity Tcl")
+    command.add_argument("--net-activity", required=True)
+    command.add_argument("--log", required=True, help="log of the simulation that wrote the SAIF")
+    command.add_argument("--nets", required=True)
+    command.add_argument("--output", required=True, help="path without extension")
     arguments = parser.parse_args()
     try:
-        {"resize": resize, "saif": saif_activity, "report": report}[arguments.command](arguments)
+        {"resize": resize, "saif": saif_activity, "report": report, "compare": compare, "rtl": rtl_registers}[arguments.command](arguments)
     except BreakdownError as error:
         print(f"POWER BREAKDOWN FAIL: {error}")
         sys.exit(1)

@@ -110,9 +110,11 @@ puts "TOTAL_W $total"
 # DOWNSIZING
 # Each listed instance takes the smallest drive of its function, the power is
 # summed again, and the masters are put back. Pin activities are kept across
-# replace_cell, and the wires keep their parasitics.
+# replace_cell, and the wires keep their parasitics. A dont_touch instance
+# (the spares) keeps its master, since the database refuses the change.
 proc downsized_power {resize column} {
   set changed {}
+  set kept 0
   set source [open $resize]
   gets $source header
   set index [lsearch [split $header \t] $column]
@@ -123,6 +125,10 @@ proc downsized_power {resize column} {
       error "resize list names [lindex $fields 0], which is not in the layout"
     }
     set inst [dict get $::instances [lindex $fields 0]]
+    if {[[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+      incr kept
+      continue
+    }
     lappend changed $inst [get_property $inst ref_name]
     replace_cell $inst [lindex $fields 3]
   }
@@ -134,26 +140,32 @@ proc downsized_power {resize column} {
   foreach {inst master} $changed {
     replace_cell $inst $master
   }
-  list [expr {[llength $changed] / 2}] $total
+  list [expr {[llength $changed] / 2}] $total $kept
 }
 
 if {[info exists ::env(POWER_RESIZE)]} {
   foreach column {upsized every} {
-    lassign [downsized_power $::env(POWER_RESIZE) $column] count power
-    puts "DOWNSIZED $column $count $power"
+    lassign [downsized_power $::env(POWER_RESIZE) $column] count power kept
+    puts "DOWNSIZED $column $count $power $kept"
   }
 }
 
 # CLOCK PINS OF THE REGISTERS
 # Every register pin except the clock is held at zero activity with its duty
 # kept, so the internal power left is what the clock pin draws by itself.
-# Only the registers' own internal power is read from this pass.
+# Only the registers' own internal power is read from this pass. The duties
+# are all read first, because each read after a change propagates the
+# activity of the whole design again.
+set held {}
 dict for {name inst} $registers {
   foreach pin [get_pins -quiet -of_objects $inst] {
     if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
     if {[pin_port $pin] in $clock_pins} continue
-    sta::set_power_pin_activity $pin 0 [lindex [get_property $pin activity] 1]
+    lappend held $pin [lindex [get_property $pin activity] 1]
   }
+}
+foreach {pin duty} $held {
+  sta::set_power_pin_activity $pin 0 $duty
 }
 set table [open $out/clock_pins.tsv w]
 puts $table [join {instance clock_pin_internal_w} \t]

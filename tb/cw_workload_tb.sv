@@ -232,6 +232,7 @@ module cw_workload_tb;
     repeat (3) @(negedge clk);
     trig = 0;
 
+    // The window starts once the pipeline holds only samples of the run.
     window_first = model.first_output_edge() + 64;
     window_last = window_first + longint'(cycles) - 1;
   end
