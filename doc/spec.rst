@@ -889,8 +889,10 @@ Budgets
 -------
 
 Figures at the slow corner unless stated. The Source column names the run,
-and R16 figures come from its sign-off and the flow's corner report on its
-layout.
+and R16 figures come from its sign-off and the flow's corner report on
+revision A's layout. Revision C's first layout (run R21) has 57,281 logic
+cells, 0.87 mm2 of cells, hold of +0.065 ns and a setup miss of 0.279 ns on
+two endpoints, which the power step repairs.
 
 ========================  ============================================  ========
 Item                      Figure                                        Source

@@ -16,30 +16,38 @@ Runs
 Figures are from run R22, on the bench as it was locked for revision C, on
 a machine that other work shared. Seconds are CPU time in Verilator.
 
-=================  =======================================================================================================================  =========  =======
-Run                Covers                                                                                                                   Cycles     Seconds
-=================  =======================================================================================================================  =========  =======
-``test=linear``    linear sweeps with restart, reverse and hold, both signs of rate, the most negative and most positive RATE, constant      216,649    1.03
-                   frequency, PWM
-``test=log``       log sweep on both lanes with 2^x tables                                                                                  231,394    1.67
-``test=hop``       list hops by DWELL and by ``trig``, FSK by the ``trig`` level                                                            200,479    0.92
-``test=modint``    internal oscillator as FM, PM and AM source, alone and together                                                          231,029    0.94
-``test=modext``    ADC as FM, PM and AM source, and a second run soon after a stop                                                          232,719    1.33
-``test=spi``       every register, the table window on every table, frames cut short and back to back, no alias above 0x3F, frames at     1,035,547  4.36
-                   5 MHz and 1 MHz, runs started by a RUN write and checked from their first sample, a RUN write and a stop write against
-                   a ``trig`` edge in each cycle around their execution
-``test=resets``    each reset alone and together, at the minimum length, from random state, in mid-traffic and in each cycle of a transfer  295,822    1.95
-``test=slip``      ``adc_clk`` 1.5% fast and slow, discards and repeats                                                                     188,792    0.72
-``test=bist``      BIST pass, start rejected while running, table and RUN writes rejected during BIST; then SPI and FIFO clocked from       62,707     0.37
-                   ``clk`` in test mode and the reset bypass
-``test=workload``  the peak workload, every table loaded in full                                                                            361,531    2.21
-``test=trigpol``   TRIGPOL read-back, starts on a rising and a falling edge, TRIGPOL written while armed and during a list run with         29,319     0.21
-                   ``trig`` steady high and low, FSK keyed by ``trig`` low, TRIGPOL cleared by ``rst_n`` and a core soft reset
-``test=live``      every modulation source, PWM, ENDMODE and the allowed FMODE changes switched during runs, SPI and ADC soft resets        270,030    0.96
-                   under a run from the oscillator, an ADC soft reset under AM from the ADC, a core soft reset during a run
-=================  =======================================================================================================================  =========  =======
+=================  ========================================================================  =========  =======
+Run                Covers                                                                    Cycles     Seconds
+=================  ========================================================================  =========  =======
+``test=linear``    linear sweeps with restart, reverse and hold, both signs of rate, the     216,649    1.50
+                   most negative and most positive RATE, constant frequency, PWM
+``test=log``       log sweep on both lanes with 2^x tables                                   231,394    1.28
+``test=hop``       list hops by DWELL and by ``trig``, FSK by the ``trig`` level             200,479    0.79
+``test=modint``    internal oscillator as FM, PM and AM source, alone and together           231,029    1.55
+``test=modext``    ADC as FM, PM and AM source, and a second run soon after a stop           232,719    1.21
+``test=spi``       every register, the table window on every table, frames cut short and     1,035,547  4.42
+                   back to back, no alias above 0x3F, frames at 5 MHz and 1 MHz, runs
+                   started by a RUN write and checked from their first sample, a RUN write
+                   and a stop write against a ``trig`` edge in each cycle around their
+                   execution
+``test=resets``    each reset alone and together, at the minimum length, from random state,  295,822    1.96
+                   in mid-traffic and in each cycle of a transfer
+``test=slip``      ``adc_clk`` 1.5% fast and slow, discards and repeats                      188,792    1.37
+``test=bist``      BIST pass, start rejected while running, table and RUN writes rejected    62,707     0.41
+                   during BIST, then SPI and FIFO clocked from ``clk`` in test mode and the
+                   reset bypass
+``test=workload``  the peak workload, every table loaded in full                             361,531    1.41
+``test=trigpol``   TRIGPOL read-back, starts on a rising and a falling edge, TRIGPOL         29,319     0.18
+                   written while armed and during a list run with ``trig`` steady high and
+                   low, FSK keyed by ``trig`` low, TRIGPOL cleared by ``rst_n`` and a core
+                   soft reset
+``test=live``      every modulation source, PWM, ENDMODE and the allowed FMODE changes       270,030    1.12
+                   switched during runs, SPI and ADC soft resets under a run from the
+                   oscillator, an ADC soft reset under AM from the ADC, a core soft reset
+                   during a run
+=================  ========================================================================  =========  =======
 
-The twelve runs, the most that ``signoff`` allows in one bench, take 16.7 s
+The twelve runs, the most that ``signoff`` allows in one bench, take 17.2 s
 of simulation. The test mode part therefore shares the BIST run. The workload prints ``FIGURE sample_rate_msps 200.0``, since 2 words per
 10 ns cycle matched the model over its 10,000-cycle window.
 
@@ -61,8 +69,8 @@ its run at the 10th.
 
 The datapath bench (``make datapath``) instantiates ``dds_core``, probes the
 FIFO read strobe and measured 15 cycles for FM, 13 for PM and 8 for AM in
-run R16, the same on every sample. ``make datapath-bad`` shows it failing on
-a copy of the RTL whose FIFO read register skips samples.
+runs R16 and R21, the same on every sample. ``make datapath-bad`` shows it
+failing on a copy of the RTL whose FIFO read register skips samples.
 
 Mutants
 -------
@@ -157,9 +165,10 @@ Project checks on the final layout
 ``make signoff`` runs these after the signoff command, through
 ``scripts/own_checks.sh``. Each prints its figure and ends on PASS or FAIL,
 and each has a bad input under ``tests/cases/`` on which it is seen to fail.
-A check that cannot run fails. In the release run R16 every check passed
-and every bad input failed, and ``signoff`` ended SIGNOFF OPEN with only the
-routing group's top-layer rule open (a ``tool:`` row).
+A check that cannot run fails. In run R21, revision C's first layout, every
+check passed and every bad input failed. ``signoff`` ended SIGNOFF FAIL
+there on setup at the slow corner, which now stands in ``signoff/pending``,
+with the routing group's top-layer rule open as before (a ``tool:`` row).
 
 =====================  =========================================================  =============================================
 Check                  What it does                                               Bad input
@@ -169,8 +178,8 @@ Check                  What it does                                             
 ``bist-gate``          ``test=bist`` on the final netlist from three random       a stuck bit in the shape table's SRAM model
                        starts (Verilator seeds 1, 2 and 3), BIST passes in each   (seed 1)
 ``reset-four-state``   Icarus from X everywhere, ``rst_n`` for 100 ns, then no    a BIST state flop with its reset tied off
-                       control output or control register unknown (985 bits
-                       in run R16)
+                       control output or control register unknown (986 bits
+                       in run R21)
 ``datapath``           the 18-cycle bound from the FIFO read to the DAC pads      a FIFO read register that skips samples
 ``check-floorplan``    SRAM column, keep-outs, pin sides and pads per edge        sine0 moved into the east channel and turned
 ``gds-check``          the GDS against the database: cells, vias, seal ring       a GDS without vias, and one without seal ring

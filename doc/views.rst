@@ -7,7 +7,10 @@ judged, together with a set of views written from the same final database
 variable ``VIEWS_DIR``), each in a tool run of its own and one corner at a
 time. ``make check-views`` reads every view back in a fresh run and ends its
 log on ``VIEWS PASS`` or ``VIEWS FAIL``. Netlists, GDS and SPEF are built,
-never committed. Every figure below is from the release run R16.
+never committed. Every figure below is from revision A's release run R16.
+Revision C's views were written and read back in run R21, where the project
+checks' ``check-views`` and a later ``make views check-views`` in the same
+clone both ended on ``VIEWS PASS``.
 
 Views
 -----

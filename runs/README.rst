@@ -27,6 +27,8 @@ R17  revision B ECO on R16's database       (n)          sign-off (o)  +0.091   
 R18  first revision B release run, clone    8e7e0be (p)  sign-off      +0.090      0.000      +0.052      0            none     as R16
 R19  release 1.1, one make signoff-revb     55b420c      sign-off      +0.090      0.000      +0.052      0            none     as R16
 R20  antenna probe and tool row, on R19     05c6988      probe (q)     as R19      as R19     as R19      as R19       (r)      as R16
+R21  revision C, make signoff in a clone    e510c83      sign-off      -0.279 (s)  -0.382     +0.065      0            none     0.87 mm2, 54.6%
+R22  locked bench on R21's netlists         c91c5e8      bench (t)     as R21      as R21     as R21      as R21       as R21   as R21
 ===  =====================================  ===========  ============  ==========  =========  ==========  ===========  =======  ===============
 
 (a) With ideal clocks, before the tree and hold repair.
@@ -81,3 +83,13 @@ without driver credit on both revisions' GDS (see the record).
 
 (r) The antenna deck without driver credit flags one gate inside the shape
 table's SRAM at a ratio of 200.77 against 200, in both revisions.
+
+(s) Two endpoints at the slow corner, listed in ``signoff/pending`` for the
+power step (see the record).
+
+(t) The function groups and slack of ``signoff`` from the project's
+checkout, with the bench as it was locked for revision C.
+
+Revision B's ECO stages, patches, configuration and checks live at release
+1.1's commit ``55b420c`` and are not in main, which builds revision C. The
+R17 record keeps the method.

@@ -139,3 +139,31 @@ Not checked
   resistances are used with no temperature coefficient.
 * AC (RMS and peak) current limits and self-heating, and the SRAMs' own
   grids.
+
+Revision C, run R21
+-------------------
+
+Run R21 solved revision C's first layout the same way, as a project check
+of its ``make signoff``. Sign-off read 105.21 mW and::
+
+    drop/VDD 0.48175 % (at most 1.6), 5.78 mV at ANTENNA_42 (795.6, 2347.38)
+    drop/VSS 0.24542 % (at most 1.6), 2.95 mV at clkbuf_leaf_2_core_clk (805.877, 1496.58)
+
+``make ir-em`` gave:
+
+====  =====  ========  ========  =======  =====================================
+Rail  Scale  Power mW  Worst mV  Worst %  Where
+====  =====  ========  ========  =======  =====================================
+VDD   1      74.1      5.783     0.482    (793.0, 2348.0) um, beside log0
+VDD   1.25   92.6      7.229     0.602    the same
+VSS   1      74.1      2.947     0.246    (810.5, 1496.4) um
+VSS   1.25   92.6      3.683     0.307    the same
+====  =====  ========  ========  =======  =====================================
+
+The worst Metal1 segment carries 50.1% of its limit at 1.25 times peak, at
+(828.3, 2347.4) um in the same row. The VDD figure rose from R16's 4.19 mV
+at one spot. Three ``sg13g2_buf_8`` cells of the new clock tree stand within
+20 um of each other in that row, five grid nodes lie within 0.8 mV of the
+worst, and the 0.1% and 1% quantiles of the node voltages equal R19's to
+0.02 mV. The maps of R21 are written to ``build/ir_em`` and are not
+committed.
