@@ -3,7 +3,7 @@ R21 power breakdown: where revision C's first layout spends its power
 
 ``make power-breakdown`` ran on run R21's final layout, with sign-off's
 typical-corner libraries, its extraction, port loads and activity, at
-commit ``c91c5e8`` and again at the commit that adds this record. The full
+commit ``c91c5e8`` and again at ``6a1143d``, with the same tables. The full
 report is ``r21_power_breakdown.txt``, written by
 ``scripts/power_breakdown.py`` from the two timer sessions of
 ``scripts/power_breakdown.tcl``. It has two windows:
@@ -48,37 +48,39 @@ specification requires) and the clock pins do not depend on the workload.
 By unit
 -------
 
-=====================  ======  =====  ========  ========
-Unit                   Cells   Flops  Peak mW   CW mW
-=====================  ======  =====  ========  ========
-pads                   259     0      31.134    47.868
-u_interp               22,154  712    15.751    4.268
-clock network          1,331   0      12.819    12.819
-u_sram_sine0           368     32     5.380     5.37
-u_sram_sine1           312     33     5.274     5.34
-u_depth                16,115  384    4.596     1.69
-u_output               8,523   128    4.148     3.80
-u_sram_hop             423     48     4.058     4.04
-u_sram_log0            253     32     3.056     2.79
-u_sram_shape           217     16     2.997     2.78
-u_sram_log1            248     33     2.968     2.80
-u_regs                 3,270   529    2.655     2.79
-u_phase                2,706   184    1.929     1.67
-u_sweep                3,478   194    1.883     0.85
-u_log1                 1,464   147    1.481     0.64
-u_log0                 1,428   147    1.331     0.64
-u_p2a0, u_p2a1         3,405   126    1.667     2.01
-spares                 1,260   140    0.590     0.59
-u_hop                  776     91     0.497     0.49
-u_osc                  472     48     0.363     0.21
-others (9 rows)        141,938 302    0.635     0.55
-=====================  ======  =====  ========  ========
+=====================  =======  =====  ========  ========
+Unit                   Cells    Flops  Peak mW   CW mW
+=====================  =======  =====  ========  ========
+pads                   259      0      31.134    47.868
+u_interp               22,154   712    15.751    4.319
+clock network          1,331    0      12.819    12.819
+u_sram_sine0           368      32     5.380     5.490
+u_sram_sine1           312      33     5.274     5.362
+u_depth                16,115   384    4.596     1.689
+u_output               8,523    128    4.148     3.768
+u_sram_hop             423      48     4.058     4.043
+u_sram_log0            253      32     3.056     2.791
+u_sram_shape           217      16     2.997     2.776
+u_sram_log1            248      33     2.968     2.800
+u_regs                 3,270    529    2.655     2.710
+u_phase                2,706    184    1.929     1.565
+u_sweep                3,478    194    1.883     0.845
+u_log1                 1,464    147    1.481     0.638
+u_log0                 1,428    147    1.331     0.637
+u_p2a0 and u_p2a1      3,405    126    1.667     1.871
+spares                 1,260    140    0.590     0.590
+u_hop                  776      91     0.497     0.484
+u_osc                  472      48     0.363     0.209
+u_fifo, u_fifo_reader  880      154    0.413     0.398
+=====================  =======  =====  ========  ========
 
 A cell named from an instance belongs to it. Synthesis is flat, so every
 other cell takes the unit of the registers, SRAMs or clock cells that its
 output reaches through the fewest cells, and 687 cells that reach two units
-equally stand in a shared row (0.051 mW). The CW column rounds to 0.01 mW
-beside the peak's three places, and the full report gives both to three.
+equally stand in a shared row (0.051 mW). The smaller rows (fill and decap,
+the BIST controller, the ADC capture, the SPI side, the reset synchronizers
+and scan lockup latches) draw 0.17 mW together at peak and are in the full
+report.
 
 Idle enable flops and unheld registers
 --------------------------------------
@@ -91,7 +93,7 @@ its own value also looks idle, and a gate saves only the clock pin's power.
 Window                  Idle flops  mW        Clock pins    Share
 ======================  ==========  ========  ============  ========
 peak                    621         2.513     2.451 mW      2.4%
-cw                      871         3.27      3.23 mW       3.1%
+cw                      871         3.265     3.229 mW      3.1%
 ======================  ==========  ========  ============  ========
 
 At peak 504 of the 621 are the register file's configuration and request
@@ -119,7 +121,7 @@ Repair
   data into the SRAMs, and on the FIFO reader's logic into
   ``u_fifo_reader.sample`` (19 cells, finding F4).
 * Cells that repair upsized against the synthesized netlist: 302 of 57,282
-  that kept their names, 0.24 mW among them. Putting them back to their
+  that kept their names, 0.49 mW among them. Putting them back to their
   smallest drive would give 0.038 mW.
 * Every cell at the smallest drive of its function, timing ignored, would
   give 7.97 mW (7.6%) at peak and 7.57 mW in the CW window. 840 cells held
@@ -138,12 +140,12 @@ Group                Cone cells  Area um2  Peak cone mW    CW mW
 ===================  ==========  ========  ==============  ========
 interpolator         17,494      167,783   9.078           1.125
 log interpolation    1,421       13,472    0.658           0.000
-phase to amplitude   2,426       23,632    0.651           0.87
-depth                14,898      143,436   2.492           0.00
-output stage         7,939       77,752    3.228           2.63
+phase to amplitude   2,426       23,632    0.651           0.806
+depth                14,898      143,436   2.493           0.003
+output stage         7,939       77,752    3.229           2.629
 ===================  ==========  ========  ==============  ========
 
-The product registers draw another 3.83 mW (interpolator) and 1.16 mW
+The product registers draw another 3.83 mW (interpolator) and 1.15 mW
 (depth) at peak.
 
 What each lever can take inside the peak window
@@ -175,7 +177,7 @@ of its SAIF::
 
 and a peak window whose activity file was cut to its first 20,000 lines::
 
-    POWER BREAKDOWN FAIL: window peak: 194434 of 214377 pins have no activity from the window
+    POWER BREAKDOWN FAIL: window peak: 194856 of 214800 pins have no activity from the window
 
 Not covered
 -----------
@@ -186,4 +188,7 @@ Not covered
   CW window shows more clock-pin power (12.97 mW) than the peak (11.36 mW),
   because fewer outputs change.
 * About 15 registers of the netlist match no RTL register name, because
-  synthesis renames and merges some. They are listed in the report.
+  synthesis renames and merges some. They are listed in the report. Where
+  the RTL listing merges equal registers, the name it keeps can change from
+  one run of the script to the next (``gain0`` or ``gain1``), with the same
+  bits.
