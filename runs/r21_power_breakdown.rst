@@ -20,6 +20,8 @@ The peak total equals sign-off's ``power_mw`` (105.212 mW, -0.000%). The
 same SAIF path run on the workload itself (``make power-workload-check``)
 gave 105.220 mW, +0.008% against sign-off's activity, with every pin within
 one toggle of sign-off's count, so the CW figures rest on the same method.
+That check ran again with the bench as it was locked for revision C and gave
+the same +0.008%.
 
 By class
 --------
