@@ -286,6 +286,65 @@ module dds_core (
     .mismatch         (bist_mismatch)
   );
 
+  // ON-THE-FLY CTRL FIELDS
+  // A CTRL write during a run may change FMSRC, PMSRC, AMSRC, PWM, ENDMODE
+  // and FMODE at once, and every path must take the whole write at one
+  // sample. Each path therefore reads these fields through one delay line,
+  // tapped so that all its reads for sample n see CTRL as it stood at edge
+  // T[n] - 8, where the sweep accumulator holds sample n in log sweep, list
+  // and FSK. In linear sweep T[n] - 8 lies five edges before the sweep holds
+  // the sample, so ENDMODE is read five edges later there. The reads for
+  // sample n are at:
+  //   ENDMODE  the step after n, S + n: T[n] - 8 (table modes), T[n] - 3 (linear)
+  //   FMODE    FSK key into the hop index T[n] - 6, lane source T[n] - 2
+  //   FMSRC    T[n] - 4;  PMSRC T[n] - 2;  AMSRC and PWM T[n] + 3
+  // The line loads CTRL in parallel until the edge after the start, so a
+  // run starts with the CTRL that started it.
+  localparam int CtrlDepth = 11;
+
+  typedef struct packed {
+    logic [1:0] fmode;
+    logic [1:0] endmode;
+    logic       pwm;
+    logic [1:0] fmsrc;
+    logic [1:0] pmsrc;
+    logic [1:0] amsrc;
+  } ctrl_fields_t;
+
+  ctrl_fields_t ctrl_line [CtrlDepth + 1];  // entry k holds CTRL of k edges ago
+  logic         ctrl_shift;
+
+  assign ctrl_line[0] = '{fmode: cfg_fmode, endmode: cfg_endmode, pwm: cfg_pwm,
+                          fmsrc: cfg_fmsrc, pmsrc: cfg_pmsrc, amsrc: cfg_amsrc};
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ctrl_shift <= 1'b0;
+      for (int k = 1; k <= CtrlDepth; k++)
+        ctrl_line[k] <= '0;
+    end else begin
+      ctrl_shift <= running;
+      for (int k = 1; k <= CtrlDepth; k++)
+        ctrl_line[k] <= ctrl_shift ? ctrl_line[k - 1] : ctrl_line[0];
+    end
+  end
+
+  logic [1:0] step_endmode;
+  logic [1:0] index_fmode;
+  logic [1:0] lane_fmode;
+  logic       amp_pwm;
+  logic [1:0] fm_source;
+  logic [1:0] pm_source;
+  logic [1:0] am_source;
+
+  assign step_endmode = cfg_fmode == 2'd0 ? ctrl_line[5].endmode : ctrl_line[0].endmode;
+  assign index_fmode = ctrl_line[2].fmode;
+  assign lane_fmode = ctrl_line[6].fmode;
+  assign fm_source = ctrl_line[4].fmsrc;
+  assign pm_source = ctrl_line[6].pmsrc;
+  assign am_source = ctrl_line[11].amsrc;
+  assign amp_pwm = ctrl_line[11].pwm;
+
   // FREQUENCY
   logic [47:0] lane0;
   logic [47:0] lane1;
@@ -310,7 +369,7 @@ module dds_core (
     .cfg_start   (cfg_start),
     .cfg_stop    (cfg_stop),
     .cfg_rate    (cfg_rate),
-    .cfg_endmode (cfg_endmode),
+    .cfg_endmode (step_endmode),
     .lane0       (lane0),
     .lane1       (lane1)
   );
@@ -340,7 +399,7 @@ module dds_core (
     .rst_n          (core_rst_n),
     .start          (start),
     .running        (running),
-    .cfg_fmode      (cfg_fmode),
+    .cfg_fmode      (index_fmode),
     .cfg_listtrig   (cfg_listtrig),
     .cfg_dwell      (cfg_dwell),
     .cfg_list_first (cfg_list_first),
@@ -451,9 +510,9 @@ module dds_core (
 
   mod_depth u_depth (
     .clk         (clk),
-    .cfg_fmsrc   (cfg_fmsrc),
-    .cfg_pmsrc   (cfg_pmsrc),
-    .cfg_amsrc   (cfg_amsrc),
+    .cfg_fmsrc   (fm_source),
+    .cfg_pmsrc   (pm_source),
+    .cfg_amsrc   (am_source),
     .cfg_fmdepth (cfg_fmdepth),
     .cfg_pmdepth (cfg_pmdepth),
     .cfg_amdepth (cfg_amdepth),
@@ -487,7 +546,7 @@ module dds_core (
     .rst_n       (core_rst_n),
     .start       (start),
     .running     (running),
-    .cfg_fmode   (cfg_fmode),
+    .cfg_fmode   (lane_fmode),
     .lane0       (lane0),
     .lane1       (lane1),
     .log_freq0   (log_freq0),
@@ -504,8 +563,9 @@ module dds_core (
     .clk       (clk),
     .phase     (phase0),
     .pm        (pm0),
-    .cfg_pwm   (cfg_pwm),
+    .cfg_pwm   (amp_pwm),
     .cfg_duty  (cfg_duty),
+    .running   (running),
     .valid_in  (phase_valid),
     .rd_en_in  (table_read_en),
     .rd_en     (sine0_rd_en),
@@ -521,8 +581,9 @@ module dds_core (
     .clk       (clk),
     .phase     (phase1),
     .pm        (pm1),
-    .cfg_pwm   (cfg_pwm),
+    .cfg_pwm   (amp_pwm),
     .cfg_duty  (cfg_duty),
+    .running   (running),
     .valid_in  (phase_valid),
     .rd_en_in  (table_read_en),
     .rd_en     (sine1_rd_en),

@@ -23,7 +23,6 @@ module output_stage (
   logic [15:0]        gain [2];
   logic [13:0]        dac_code [2];
   logic [7:5]         valid;             // sample at T + 5 to T + 7
-  logic [4:0]         run_age;           // edges since the start, up to five
 
   assign ampl = signed'({1'b0, cfg_ampl});
   assign offset = 17'(signed'(cfg_offset));
@@ -34,25 +33,13 @@ module output_stage (
   assign gain[1] = gain1;
 
   // SAMPLE VALID
-  // A stop clears every stage here, but phase to amplitude still carries up
-  // to five flags of the old run. The first sample of a new run needs at
-  // least seven edges to get here, so flags are taken only once the run has
-  // lasted five edges, and a restart right after a stop shows no old sample.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      run_age <= '0;
-    end else if (running) begin
-      run_age <= {run_age[3:0], 1'b1};
-    end else begin
-      run_age <= '0;
-    end
-  end
-
+  // A stop clears every valid flag here and in the units before, so a run
+  // that starts soon after a stop shows no sample of the stopped run.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
     end else begin
-      valid[5] <= amp_valid && running && run_age[4];
+      valid[5] <= amp_valid && running;
       valid[6] <= valid[5] && running;
       valid[7] <= valid[6] && running;
     end

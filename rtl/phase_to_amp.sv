@@ -7,6 +7,7 @@ module phase_to_amp (
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0] pm,
   input  logic        cfg_pwm,
+  input  logic        running,
   input  logic [31:0] cfg_duty,
   input  logic        valid_in,
   input  logic        rd_en_in,
@@ -78,11 +79,18 @@ module phase_to_amp (
   end
 
   // VALID
+  // A stop clears the flags, so that none of the stopped run reaches a run
+  // that starts soon after.
   logic [2:0] valid_delay;
 
   always_ff @(posedge clk) begin
-    valid_delay <= {valid_delay[1:0], valid_in};
-    amp_valid <= valid_delay[2];
+    if (!running) begin
+      valid_delay <= '0;
+      amp_valid <= 1'b0;
+    end else begin
+      valid_delay <= {valid_delay[1:0], valid_in};
+      amp_valid <= valid_delay[2];
+    end
   end
 
 endmodule

@@ -20,7 +20,8 @@ module phase_unit (
   // SAMPLE TIMING
   // A sample belongs to the run if the engine ran in the cycle in which the
   // sweep accumulator held it. The table modes reach the phase unit five
-  // cycles after the linear sweep.
+  // cycles after the linear sweep. A stop clears every flag, so that none of
+  // the stopped run reaches a run that starts soon after.
   logic [5:0] run_delay;
   logic       load;
 
@@ -29,8 +30,12 @@ module phase_unit (
       run_delay <= '0;
       load <= 1'b0;
       phase_valid <= 1'b0;
+    end else if (!running) begin
+      run_delay <= '0;
+      load <= 1'b0;
+      phase_valid <= 1'b0;
     end else begin
-      run_delay <= {run_delay[4:0], running && !start};
+      run_delay <= {run_delay[4:0], !start};
       load <= cfg_fmode == 2'd0 ? run_delay[0] : run_delay[5];
       phase_valid <= load;
     end

@@ -79,9 +79,13 @@ module sweep_unit (
   logic reversed_passes;
   logic segment_end_next;
 
-  // A restart returns to the state of the start (R is still RATE and D is
-  // forward), so it takes the same test as the start.
+  // The start takes START + 2 RATE against STOP. A restart returns A to
+  // START and keeps R and D, which need not be those of the start once the
+  // sweep has reversed, so it takes START + 2R against the present bound.
+  logic restart_passes;
+
   assign first_passes = passes(start_wide, config_rate_twice, cfg_stop, cfg_rate[47], |cfg_rate);
+  assign restart_passes = passes(start_wide, rate_twice, bound, rate[47], rate_nonzero);
   assign plain_passes = passes(accumulator_wide, rate_four, bound, rate[47], rate_nonzero);
 
   // After a reversal the rate is -R and A - 2R meets the other bound. The
@@ -94,7 +98,7 @@ module sweep_unit (
     if (!segment_end)
       segment_end_next = plain_passes;
     else if (restart_mode)
-      segment_end_next = first_passes;
+      segment_end_next = restart_passes;
     else if (reverse_mode)
       segment_end_next = reversed_passes;
     else

@@ -2283,10 +2283,51 @@ class dds_bench;
     @(negedge pins.clk);
   endtask
 
+  // A CTRL write with ARM set and RUN clear stops a run, and a trig edge
+  // first sampled trig_cycles edges after the word's last spi_sck edge
+  // starts the next one. The core executes the write three or four edges
+  // after that spi_sck edge, and the check resumes one edge after it: the
+  // pads show the offset code from there to the new run's first word.
+  task restart_after_arm(bit [15:0] ctrl, int trig_cycles);
+    bit        polarity;
+    bit [15:0] value;
+    longint    last_edge;
+    polarity = shadow_ctrl[CTRL_TRIGPOL];
+    value = (ctrl & 16'hFFFC) | 16'h0002;
+    fifo_sure = fifo_flags();
+    live_write = 1;
+    fork
+      write_reg(REG_CTRL, value);
+      begin
+        repeat (24) @(posedge pins.spi_sck);
+        last_edge = edge_count;
+        check_enable = 0;
+        alternatives.delete();
+        model.stop_run();
+        model.ctrl = {1'b0, value[14:2], 2'b00};
+        repeat (trig_cycles - 1) @(negedge pins.clk);
+        pins.trig = !polarity;
+        model.start_run(edge_count + 4);
+        fork
+          begin
+            repeat (3) @(negedge pins.clk);
+            pins.trig = polarity;
+          end
+        join_none
+        wait_until_edge(last_edge + 5);
+        check_enable = 1;
+      end
+    join
+    live_write = 0;
+    shadow_running = 1;
+    shadow_armed = 0;
+    wait_until_edge(model.first_output_edge() + 40);
+  endtask
+
   task test_live();
     run_config cfg;
 
-    cycle_budget = 520000;
+    cycle_budget = 700000;
     load_sine_tables(1, 16);
     load_log_tables(8);
     load_random_entries(TABLE_SHAPE, 0, 256);
@@ -2330,6 +2371,87 @@ class dds_bench;
     live_ctrl(ctrl_word(1, 1, 0, 0, 2, 2, 2), "log sweep in place of FSK");
     wait_cycles(300);
     stop_run();
+
+    // one write that changes several fields at once: every field shows at
+    // the same sample, in linear sweep, log sweep and the table modes
+    cfg = live_config(ctrl_word(0, 0, 0, 0, 1, 0, 0));
+    start_checked_run(cfg);
+    wait_until_edge(model.first_output_edge() + 100);
+    live_ctrl(ctrl_word(0, 0, 0, 0, 0, 0, 1), "FM off and AM from the oscillator");
+    live_ctrl(ctrl_word(0, 0, 1, 0, 0, 2, 0), "AM off, PM from the ADC and PWM on");
+    live_ctrl(ctrl_word(0, 0, 0, 0, 2, 0, 2), "PWM off, PM off, FM and AM from the ADC");
+    live_ctrl(ctrl_word(0, 0, 1, 0, 1, 1, 0), "PWM on, every source changed");
+    live_ctrl(ctrl_word(0, 0, 0, 0, 0, 2, 1), "PWM off, every source changed");
+    wait_cycles(300);
+    stop_run();
+    cfg = live_config(ctrl_word(1, 0, 0, 0, 1, 0, 0));
+    start_checked_run(cfg);
+    wait_until_edge(model.first_output_edge() + 100);
+    live_ctrl(ctrl_word(1, 0, 0, 0, 0, 0, 1), "log sweep: FM off and AM from the oscillator");
+    live_ctrl(ctrl_word(1, 0, 1, 0, 2, 1, 0), "log sweep: PWM on, every source changed");
+    live_ctrl(ctrl_word(1, 0, 0, 0, 0, 2, 2), "log sweep: PWM off, FM off, PM and AM from the ADC");
+    wait_cycles(300);
+    stop_run();
+    cfg = live_config(ctrl_word(2, 1, 0, 0, 1, 0, 0));
+    start_checked_run(cfg);
+    wait_until_edge(model.first_output_edge() + 200);
+    live_ctrl(ctrl_word(1, 1, 0, 0, 0, 2, 1), "log sweep in place of the list, FM off, PM and AM on");
+    wait_cycles(300);
+    stop_run();
+    cfg = live_config(ctrl_word(2, 1, 0, 0, 0, 0, 0));
+    start_checked_run(cfg);
+    wait_until_edge(model.first_output_edge() + 200);
+    fsk_window(ctrl_word(3, 1, 1, 0, 1, 0, 2), "FSK in place of the list, PWM on, FM and AM on", 300);
+    live_ctrl(ctrl_word(1, 0, 0, 0, 2, 1, 0), "log sweep in place of FSK, PWM off, every source changed");
+    wait_cycles(300);
+    stop_run();
+
+    // ENDMODE with AM in the same write, on sweeps of a few samples a
+    // segment, so that a segment end falls near most switch samples
+    for (int fmode = 0; fmode < 2; fmode++) begin
+      cfg = live_config(ctrl_word(fmode, 1, 0, 0, 0, 0, 0));
+      set_sweep(cfg, 48'h6000_0000_0000, 48'h6800_0000_0000, 5 + fmode);
+      start_checked_run(cfg);
+      wait_until_edge(model.first_output_edge() + 50);
+      for (int i = 0; i < 6; i++) begin
+        live_ctrl(ctrl_word(fmode, 0, 0, 0, 0, 0, 1), "ENDMODE restart and AM on");
+        wait_cycles($urandom_range(0, 11));
+        live_ctrl(ctrl_word(fmode, 1, 0, 0, 0, 0, 0), "ENDMODE reverse and AM off");
+        wait_cycles($urandom_range(0, 11));
+      end
+      wait_cycles(100);
+      stop_run();
+    end
+
+    // ENDMODE from reverse to restart while the sweep runs backward: the
+    // restart keeps R and D, so the sweep holds at START
+    cfg = live_config(ctrl_word(0, 1, 0, 0, 0, 0, 0));
+    cfg.start = 48'h2000_0000_0000 + 48'($urandom_range(0, 999));
+    cfg.rate = 48'h10_0000_0000 + 48'($urandom_range(0, 32'hFFFF));
+    cfg.stop = cfg.start + 48'(300) * cfg.rate;
+    start_checked_run(cfg);
+    wait_until_edge(model.first_output_edge() + 200);
+    live_ctrl(ctrl_word(0, 0, 0, 0, 0, 0, 0), "ENDMODE restart while the sweep runs backward");
+    wait_cycles(400);
+    stop_run();
+    cfg = live_config(ctrl_word(1, 1, 0, 0, 0, 0, 0));
+    set_sweep(cfg, 48'h6000_0000_0000, 48'h6400_0000_0000, 100);
+    start_checked_run(cfg);
+    wait_until_edge(model.first_output_edge() + 150);
+    live_ctrl(ctrl_word(1, 0, 0, 0, 0, 0, 0), "log sweep: ENDMODE restart while backward");
+    wait_cycles(400);
+    stop_run();
+
+    // a stop by ARM and a trig edge one to a few edges after it, into each
+    // table mode: no word of the stopped run reaches the pads
+    for (int fmode = 1; fmode < 4; fmode++)
+      for (int delay = 3; delay <= 9; delay++) begin
+        cfg = live_config(ctrl_word((fmode + delay) % 4, 1, 0, 0, 1, 1, 1));
+        start_checked_run(cfg);
+        wait_until_edge(model.first_output_edge() + 60);
+        restart_after_arm(ctrl_word(fmode, 1, 0, 0, 1, 1, 1), delay);
+        stop_run();
+      end
 
     // SPI and ADC soft resets leave a run from the oscillator as it is
     cfg = live_config(ctrl_word(1, 1, 0, 0, 1, 1, 1));
