@@ -28,7 +28,7 @@ spi_mosi        in     north  SPI data in
 spi_miso        out    north  SPI data out
 test_mode       in     north  1 in the scan modes, 0 in operation
 scan_en         in     north  scan shift enable, used only with test_mode
-adc_clk         in     west   ADC data clock, 25 MHz
+adc_clk         in     west   ADC data clock, 25 MHz within 1.5%
 adc_data[11:0]  in     west   ADC sample, offset binary
 dac_clk         out    east   ``clk`` forwarded to the DAC
 dac_data[27:0]  out    east   DAC codes, offset binary, lane 0 on [13:0], lane
@@ -100,13 +100,14 @@ TBLDATA (0x22) it stays, whether the frame started there or reached it by
 incrementing, so further words go on through the table window.
 
 A word that a frame cuts short is dropped. A read request is issued when the
-command byte is complete (the 8th rising edge), and for each further word
-when the previous word is loaded into the shift register (the 16th, 32nd and
-later multiples of 16). A read frame of N whole words therefore issues
-N + 2 reads. A read returns the register as it stands when the core
-executes the request, three to four ``clk`` cycles after the edge that
-issued it. The first word is thus taken about 8 ``spi_sck`` periods before
-it is shifted out, and each later word 16 periods before.
+command byte is complete (the 8th rising edge), and for each further word when
+the previous word is loaded into the shift register (the 16th, 32nd and later
+multiples of 16). A read frame of N whole words therefore issues N + 2 reads.
+The core executes each request, read or write, three to four ``clk`` cycles
+after the edge that issues it. A write word is issued at its last rising edge
+of ``spi_sck``. A read returns the register as it stands when the core
+executes the request. The first word is thus taken about 8 ``spi_sck`` periods
+before it is shifted out, and each later word 16 periods before.
 
 Every TBLDATA read that is issued advances the table window, even when the
 frame ends before its word is shifted out. A read frame that starts at
@@ -215,10 +216,11 @@ at a constant frequency, and RUN reads 1 until the host stops it.
 STATUS
 ~~~~~~
 
-Bits 8 to 13 are sticky. They are set by their event and cleared by writing
-1 to them. An event in the same cycle as the clearing write leaves its bit
-set. Bits 0 to 2 show the present state and ignore writes, and the other
-bits read 0.
+Bits 8 to 13 are sticky. They are set by their event and cleared by writing 1
+to them. An event in the same cycle as the clearing write leaves its bit set.
+FIFODISCARD and FIFOREPEAT are set within two edges of their slot edge, and a
+clearing write executed at the edge that sets a bit leaves it set. Bits 0 to 2
+show the present state and ignore writes, and the other bits read 0.
 
 ====  ===========  ===========================================================
 Bit   Field        Set when
@@ -303,6 +305,8 @@ TBLSEL  Table               Entry         Words
   writes are accepted at any time.
 * TBLADDR increments modulo 1024. The 256-entry tables use bits 7:0, so
   TBLADDR 256 to 1023 reach the same entries as 0 to 255.
+* Reads and writes of TBLDATA share the word count and the staging
+  register. The staging register is not reset.
 
 Where requests meet
 -------------------
@@ -389,7 +393,9 @@ log sweep or FSK, or from FSK to    every word from it on the new one. That
 log sweep                           sample's word is loaded into the pad
                                     registers at one of the 32 ``clk``
                                     edges after the last rising edge of
-                                    ``spi_sck`` of the word. The phase, the
+                                    ``spi_sck`` of the word. A new ENDMODE
+                                    applies from the sweep step after that
+                                    sample. The phase, the
                                     sweep, the list position and the
                                     oscillator run on without a restart.
 Write of CTRL during a run that     The frequency of a few samples around
@@ -397,9 +403,8 @@ changes FMODE in another way        the change is not specified, and so
                                     the phase of the rest of the run. The
                                     host stops the run to make such a
                                     change.
-Other configuration write during a  Accepted. It takes effect within a few
-run                                 cycles, at a sample that is not
-                                    specified (specification, Run control).
+Other configuration write during a  Accepted. It takes effect as the
+run                                 specification states (Run control).
 Configuration write during BIST     Accepted.
 List step and FSK key               They never meet, because FMODE chooses
                                     one of them.

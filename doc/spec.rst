@@ -48,15 +48,16 @@ A run starts at the start edge ``S``:
   stay active and then inactive for at least two ``clk`` periods each.
 
 A run stops at the edge at which the core executes a write of CTRL with RUN
-clear, or at a core reset. ARM in the same write arms the engine again.
-The DAC pads show the offset code from the next edge on. The configuration
+clear, or at a core reset. ARM in the same write arms the engine again. The
+DAC pads show the offset code from the next edge on. The configuration
 registers are read while the engine runs, so a write to them during a run
-takes effect within a few cycles, at a sample that is not specified. The
-host must change them only while the engine is stopped. The exception is a
-CTRL write of the modulation sources, PWM or ENDMODE, or of FMODE from list
-to log sweep or FSK or from FSK to log sweep. It takes effect at one sample,
-within a window that the interface specification gives (Where requests
-meet), and the phase, sweep, list and oscillator run on.
+takes effect within a few cycles, at a sample that is not specified, except
+RATE, which takes effect at the next start. The host must change them only
+while the engine is stopped. The exception is a CTRL write of the modulation
+sources, PWM or ENDMODE, or of FMODE from list to log sweep or FSK or from
+FSK to log sweep. It takes effect at one sample, within a window that the
+interface specification gives (Where requests meet), and the phase, sweep,
+list and oscillator run on.
 
 While the engine runs, every table is read every cycle, whatever the mode,
 so that the supply current does not depend on the mode. This is also the
@@ -155,7 +156,9 @@ each hop it becomes LIST.FIRST if it equals LIST.LAST, and
   ``trig``. If the first edge that samples ``trig`` active is ``t``, the new
   index holds from the sample ``n`` with ``T[n] = t + 9`` on (``T`` is defined
   in `Phase unit`_). Trigger edges at least 4 cycles apart are each counted.
-  DWELL is not used.
+  DWELL is not used. An edge with ``t`` from ``S - 3`` to ``S - 1`` steps
+  the list from sample 0 or is ignored. The order is free, since the host
+  cannot see ``S``.
 
 FSK
 ~~~

@@ -41,10 +41,13 @@ Run                Covers                                                       
                    written while armed and during a list run with ``trig`` steady high and
                    low, FSK keyed by ``trig`` low, TRIGPOL cleared by ``rst_n`` and a core
                    soft reset
-``test=live``      every modulation source, PWM, ENDMODE and the allowed FMODE changes       270,030    1.12
-                   switched during runs, SPI and ADC soft resets under a run from the
-                   oscillator, an ADC soft reset under AM from the ADC, a core soft reset
-                   during a run
+``test=live``      every modulation source, PWM, ENDMODE and the allowed FMODE changes       347,947    1.87
+                   switched during runs, alone and several in one write; ENDMODE with AMSRC
+                   on segments of five and six samples; ENDMODE from reverse to restart
+                   while the sweep runs backward; ARM stops followed by a ``trig`` start
+                   3 to 9 edges later into each table mode; SPI and ADC soft resets under
+                   a run from the oscillator, an ADC soft reset under AM from the ADC, a
+                   core soft reset during a run
 =================  ========================================================================  =========  =======
 
 The twelve runs, the most that ``signoff`` allows in one bench, take 17.2 s
@@ -61,9 +64,10 @@ each edge that the interface specification allows and drops a copy at its
 first DAC word that differs. A failure is reported when no copy fits. For a
 CTRL write the window is the 32 edges after the word's last ``spi_sck``
 edge (interface specification, Where requests meet), and after it one
-fitting copy is kept. In the bench's runs the sample showed 9 edges after
-that ``spi_sck`` edge for AM and PWM, 14 for PM and for the change to log
-sweep, 16 for FM and 18 for the change from list to FSK. A RUN write is
+fitting copy is kept. In the bench's runs the sample showed 20 edges after
+that ``spi_sck`` edge for every field and every FMODE change, alone or
+together, and for a change of ENDMODE each copy that fits switched there
+too. A RUN write is
 given 20 start edges from the word's 23rd ``spi_sck`` edge, and it started
 its run at the 10th.
 
@@ -129,8 +133,8 @@ What the runs do not cover
 Planted faults
 --------------
 
-``signoff``'s faults check plants eight patches from ``tests/cases/`` in a
-copy of the project, and run R22 caught each on the locked bench:
+``signoff``'s faults check plants twelve patches from ``tests/cases/`` in a
+copy of the project and expects each to fail:
 
 * A logical shift in the output stage's offset add fails ``test=linear``.
 * Lane phase registers with an asynchronous reset trip the SRAM wrappers'
@@ -150,6 +154,19 @@ copy of the project, and run R22 caught each on the locked bench:
 * ``run_write_restart`` restarts a run on a RUN write while running, and
   fails ``test=spi`` where a ``trig`` edge has started the run before the
   write.
+* ``ctrl_fields_split`` reads the modulation sources and PWM straight from
+  CTRL, as revisions A and B do. ``test=live`` fails at the first write that
+  changes FMSRC and AMSRC together.
+* ``endmode_tap_early`` reads ENDMODE in linear sweep one sample early.
+  ``test=live`` fails where ENDMODE and AMSRC change in one write near a
+  segment end.
+* ``stop_keeps_run_flags`` leaves the phase unit's valid flags of a stopped
+  run in place, as revisions A and B do. ``test=live`` fails at the first
+  ARM stop followed by a quick ``trig`` start into log sweep, eight edges
+  before the new run's first word.
+* ``restart_start_test`` judges a restart by the start's end test, as
+  revisions A and B do. ``test=live`` fails where ENDMODE changes from
+  reverse to restart, and the dedicated backward case fails on its own.
 
 Coverage and gate-level simulation
 ----------------------------------

@@ -108,6 +108,29 @@ name = "run_write_restart"
 patch = "tests/cases/run_write_restart.patch"
 fails = "bench"
 
+# One CTRL write that changes several on-the-fly fields shows at one sample in every path.
+[[fault]]
+name = "ctrl_fields_split"
+patch = "tests/cases/ctrl_fields_split.patch"
+fails = "bench"
+
+[[fault]]
+name = "endmode_tap_early"
+patch = "tests/cases/endmode_tap_early.patch"
+fails = "bench"
+
+# A trig restart right after an ARM stop shows no word of the stopped run.
+[[fault]]
+name = "stop_keeps_run_flags"
+patch = "tests/cases/stop_keeps_run_flags.patch"
+fails = "bench"
+
+# A restart after a reversal keeps R and D.
+[[fault]]
+name = "restart_start_test"
+patch = "tests/cases/restart_start_test.patch"
+fails = "bench"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

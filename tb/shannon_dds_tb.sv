@@ -2424,20 +2424,22 @@ class dds_bench;
     end
 
     // ENDMODE from reverse to restart while the sweep runs backward: the
-    // restart keeps R and D, so the sweep holds at START
+    // rise takes 300 samples and the write shows about 140 samples after it
+    // begins, on the way down. The restart keeps R and D, so the sweep then
+    // holds at START.
     cfg = live_config(ctrl_word(0, 1, 0, 0, 0, 0, 0));
     cfg.start = 48'h2000_0000_0000 + 48'($urandom_range(0, 999));
     cfg.rate = 48'h10_0000_0000 + 48'($urandom_range(0, 32'hFFFF));
-    cfg.stop = cfg.start + 48'(300) * cfg.rate;
+    cfg.stop = cfg.start + 48'(600) * cfg.rate;
     start_checked_run(cfg);
-    wait_until_edge(model.first_output_edge() + 200);
+    wait_until_edge(model.first_output_edge() + 320);
     live_ctrl(ctrl_word(0, 0, 0, 0, 0, 0, 0), "ENDMODE restart while the sweep runs backward");
     wait_cycles(400);
     stop_run();
     cfg = live_config(ctrl_word(1, 1, 0, 0, 0, 0, 0));
-    set_sweep(cfg, 48'h6000_0000_0000, 48'h6400_0000_0000, 100);
+    set_sweep(cfg, 48'h6000_0000_0000, 48'h6400_0000_0000, 300);
     start_checked_run(cfg);
-    wait_until_edge(model.first_output_edge() + 150);
+    wait_until_edge(model.first_output_edge() + 330);
     live_ctrl(ctrl_word(1, 0, 0, 0, 0, 0, 0), "log sweep: ENDMODE restart while backward");
     wait_cycles(400);
     stop_run();
