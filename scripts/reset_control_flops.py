@@ -62,7 +62,7 @@ CONTROL_PATTERNS = [
 
     # SRAM enables
     r"u_core\.u_regs\.acc_en",
-    r"u_core\.u_hop\.rd_en",                   # also table_read_en and the oscillator's
+    r"u_core\.u_(hop|osc|regs)\.(rd_en|table_read_en)",  # equal registers, merged into one by synthesis
     r"u_core\.u_bist\.bist_en",
     r"u_core\.u_bist\.bist_men_large",
     r"u_core\.u_bist\.bist_men_small",
@@ -116,6 +116,10 @@ CONTROL_PATTERNS = [
     r"u_core\.u_depth\.pm",
     r"u_core\.u_depth\.gain",
 
+    # on-the-fly CTRL fields
+    r"u_core\.ctrl_shift",
+    r"u_core\.ctrl_line",
+
     # phase, amplitude and output stage
     r"u_core\.u_phase\.run_delay",
     r"u_core\.u_phase\.load",
@@ -123,7 +127,6 @@ CONTROL_PATTERNS = [
     r"u_core\.u_phase\.phase1",
     r"u_core\.u_p2a0\.valid_delay",            # lane 1 drives nothing and is removed
     r"u_core\.u_p2a0\.amp_valid",
-    r"u_core\.u_output\.run_age",
     r"u_core\.u_output\.valid",
     r"u_core\.u_output\.dac_code",
 ]
