@@ -78,7 +78,10 @@ dict for {key entry} $loads {
   incr leftover_buffers
 }
 puts "buffers for leftover slew and capacitance: $leftover_buffers"
-repair_timing -setup -setup_margin 0.1 -max_buffer_percent 2
+# Removing a buffer merges two routed nets, and on run R23's routing the incremental global route
+# then stopped at the first such merge (GRT-0703, a pin with no segment of the merged route), so
+# the repair keeps every existing buffer and only resizes, swaps pins and adds buffers.
+repair_timing -setup -setup_margin 0.1 -max_buffer_percent 2 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 place_changed_cells
 remove_changed_wires
