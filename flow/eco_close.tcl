@@ -70,19 +70,63 @@ proc violating_pins {} {
 
 set ::dont_use [concat $::env(DONT_USE_CELLS) sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2]
 # The timer counts antenna diodes as loads, which sign-off does not, so a driver's fanout is
-# counted again here without them.
+# counted again here without them. A clock buffer over the limit is split below; any other
+# driver over it stops the stage.
+set split_drivers {}
 foreach entry [over_limit_pins max_fanout] {
   lassign $entry pin_name iterm fanout_limit
-  set loads 0
+  set loads {}
   foreach load [[$iterm getNet] getITerms] {
     if {[$load isInputSignal] && [[$load getInst] getMaster] ne [[ord::get_db] findMaster sg13g2_antennanp]} {
-      incr loads
+      lappend loads $load
     }
   }
-  puts "$pin_name drives $loads cells besides antenna diodes"
-  if {$loads > $fanout_limit} {
-    error "$pin_name drives $loads cells, over the fanout limit of $fanout_limit"
+  puts "$pin_name drives [llength $loads] cells besides antenna diodes"
+  if {[llength $loads] > $fanout_limit} {
+    if {[[$iterm getNet] getSigType] ne "CLOCK" || ![$iterm isOutputSignal]} {
+      error "$pin_name drives [llength $loads] cells, over the fanout limit of $fanout_limit"
+    }
+    lappend split_drivers [list $iterm $loads $fanout_limit]
   }
+}
+
+# CLOCK BUFFERS OVER THE FANOUT LIMIT
+# The tree builder can collapse the levels of a small H-tree, so that its root drives every leaf
+# buffer (16 for spi_clk in run R23). A copy of the buffer beside it, on the same input net, takes
+# over the loads beyond the limit, taken in order of x. The tree keeps its depth, and each half
+# carries about half the load, so the latency moves by a few picoseconds.
+proc split_clock_driver {iterm loads limit} {
+  set block [ord::get_db_block]
+  set driver [$iterm getInst]
+  set input_net ""
+  foreach pin [$driver getITerms] {
+    if {[$pin isInputSignal]} {
+      set input_net [$pin getNet]
+      set input_name [[$pin getMTerm] getName]
+    }
+  }
+  if {$input_net eq ""} {
+    error "[$driver getName] has no input net"
+  }
+  set ordered [lsort -integer -index 0 [lmap load $loads {list [lindex [[$load getInst] getLocation] 0] $load}]]
+  set moved [lmap entry [lrange $ordered $limit end] {lindex $entry 1}]
+  if {[llength $moved] > $limit} {
+    error "[$driver getName] drives [llength $loads] cells, more than two buffers can take"
+  }
+  set copy [odb::dbInst_create $block [$driver getMaster] "${::prefix}_fanout_copy_$::fanout_copies"]
+  set net [odb::dbNet_create $block "${::prefix}_fanout_net_$::fanout_copies"]
+  $net setSigType CLOCK
+  $copy setLocation {*}[$driver getLocation]
+  $copy setOrient [$driver getOrient]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm $input_name] connect $input_net
+  [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+  foreach load $moved {
+    $load disconnect
+    $load connect $net
+  }
+  puts "[$driver getName]: [llength $moved] of [llength $loads] loads moved to [$copy getName]"
+  incr ::fanout_copies
 }
 set violations [over_limit_pins {max_slew max_capacitance}]
 puts "pins over a limit on the extracted layout: [llength $violations]"
@@ -92,10 +136,15 @@ puts "pins over a limit on the extracted layout: [llength $violations]"
 set setup_margin 0.1
 set worst_setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 
-if {[llength $violations] > 0 || $worst_setup < $setup_margin} {
+if {[llength $violations] > 0 || [llength $split_drivers] > 0 || $worst_setup < $setup_margin} {
   remove_fillers
   record_layout
   global_route -start_incremental
+
+  set ::fanout_copies 0
+  foreach entry $split_drivers {
+    split_clock_driver {*}$entry
+  }
 
   # The incremental route resets the parasitics, so the estimates and the extraction are read again.
   estimate_parasitics -placement
