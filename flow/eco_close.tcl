@@ -134,7 +134,50 @@ puts "pins over a limit on the extracted layout: [llength $violations]"
 # Resizing re-estimates the resized cells' nets from placement, which lies under their extraction,
 # so setup is repaired to this margin.
 set setup_margin 0.1
+set ::setup_margin $setup_margin
 set worst_setup [expr {[sta::worst_slack_cmd max] * 1e9}]
+
+# BUFFER CHAINS
+# The repairs string rebuffer cells of the smallest drive in series, each driving the next over a few
+# microns: on run R23's ECO they added 20 to 25 such cells, 2.5 ns in all, on each of the worst paths.
+# A smallest-drive rebuffer cell that drives one cell, on a path short of the setup margin, gives its
+# load to its own driver and goes. A path within 0.3 ns of its hold limit keeps its cells.
+proc remove_buffer_chains {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![string match "rebuffer*" [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_1"} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set output [$inst findITerm X]
+    set input_net [$input getNet]
+    set output_net [$output getNet]
+    if {$input_net eq "NULL" || $output_net eq "NULL" || [llength [$output_net getBTerms]] > 0} {
+      continue
+    }
+    set loads [lmap load [$output_net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/X]
+    if {[get_property $pin slack_max] >= $::setup_margin || [get_property $pin slack_min] < 0.3} {
+      continue
+    }
+    foreach load [$output_net getITerms] {
+      if {$load ne $output} {
+        $load disconnect
+        $load connect $input_net
+      }
+    }
+    $input disconnect
+    $output disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+    incr removed
+  }
+  puts "rebuffer cells removed from chains: $removed"
+}
 
 if {[llength $violations] > 0 || [llength $split_drivers] > 0 || $worst_setup < $setup_margin} {
   remove_fillers
@@ -145,6 +188,7 @@ if {[llength $violations] > 0 || [llength $split_drivers] > 0 || $worst_setup < 
   foreach entry $split_drivers {
     split_clock_driver {*}$entry
   }
+  remove_buffer_chains
 
   # The incremental route resets the parasitics, so the estimates and the extraction are read again.
   estimate_parasitics -placement
