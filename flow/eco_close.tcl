@@ -140,8 +140,20 @@ set worst_setup [expr {[sta::worst_slack_cmd max] * 1e9}]
 # BUFFER CHAINS
 # The repairs string rebuffer cells of the smallest drive in series, each driving the next over a few
 # microns: on run R23's ECO they added 20 to 25 such cells, 2.5 ns in all, on each of the worst paths.
-# A smallest-drive rebuffer cell that drives one cell, on a path short of the setup margin, gives its
-# load to its own driver and goes. A path within 0.3 ns of its hold limit keeps its cells.
+# A smallest-drive rebuffer cell that drives one cell within 40 um of half-perimeter, on a path short
+# of the setup margin, gives its load to its own driver and goes. A cell that drives a longer wire is
+# a repeater and stays: taking those out as well left 0.18 pF wires on small gates, and R23's sign-off
+# read -1.083 ns where the stage had estimated -0.304. A path within 0.3 ns of its hold limit keeps
+# its cells.
+proc half_perimeter {net} {
+  set boxes [lmap pin [$net getITerms] {$pin getBBox}]
+  set x_min [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set x_max [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y_min [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set y_max [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  return [expr {$x_max - $x_min + $y_max - $y_min}]
+}
+
 proc remove_buffer_chains {} {
   set block [ord::get_db_block]
   set removed 0
@@ -157,7 +169,7 @@ proc remove_buffer_chains {} {
       continue
     }
     set loads [lmap load [$output_net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
-    if {[llength $loads] != 1} {
+    if {[llength $loads] != 1 || [half_perimeter $output_net] > [um 40]} {
       continue
     }
     set pin [get_pins [$inst getName]/X]
