@@ -2247,9 +2247,30 @@ class dds_bench;
       $display("live %s: DAC edge %0d after the word's last spi_sck edge, %0d fitting copies",
                what, model.ctrl_sample + model.first_output_edge() - last_edge, alternatives.size() + 1);
 
-    // Copies that still fit after the window differ only in the sample at
-    // which a field showed that no word depended on, so one is kept.
-    alternatives.delete();
+    // Copies that still fit after the window differ in the sample at which
+    // a field showed that no word has depended on yet. A later word can
+    // still tell them apart: near a zero of the wave an AM switch changes no
+    // code, and a new ENDMODE shows only at a later segment end. So the
+    // fitting copies are kept until their words differ, one for each state
+    // of the sweep, list and phase, since copies in the same state give the
+    // same words from here on.
+    begin
+      dds_model fitting [$];
+      bit       seen [string];
+      string    key;
+      fitting = alternatives;
+      fitting.push_front(model);
+      alternatives.delete();
+      foreach (fitting[i]) begin
+        key = $sformatf("%h %h %b %h %h %h %h", fitting[i].sweep_acc, fitting[i].sweep_rate,
+                        fitting[i].sweep_reverse, fitting[i].list_index, fitting[i].dwell_count,
+                        fitting[i].phase, fitting[i].ctrl);
+        if (seen.exists(key)) continue;
+        seen[key] = 1;
+        if (i == 0) model = fitting[i];
+        else alternatives.push_back(fitting[i]);
+      end
+    end
   endtask
 
   function run_config live_config(bit [15:0] ctrl);
