@@ -63,8 +63,10 @@ that the host cannot know to the cycle, because the request crosses from
 each edge that the interface specification allows and drops a copy at its
 first DAC word that differs. A failure is reported when no copy fits. For a
 CTRL write the window is the 32 edges after the word's last ``spi_sck``
-edge (interface specification, Where requests meet), and after it one
-fitting copy is kept. In the bench's runs the sample showed 20 edges after
+edge (interface specification, Where requests meet). After it the copies
+that still fit are kept, one for each state of the sweep, list and phase,
+until their words differ, because a switch can show no word for a while:
+AM near a zero of the wave, or ENDMODE until the next segment end. In the bench's runs the sample showed 20 edges after
 that ``spi_sck`` edge for every field and every FMODE change, alone or
 together, and for a change of ENDMODE each copy that fits switched there
 too. A RUN write is
