@@ -210,8 +210,6 @@ if {[llength $violations] > 0 || [llength $split_drivers] > 0 || $worst_setup < 
   # LONG WIRES ON SMALL GATES
   # A gate of drive 1 or 2 on a path short of the setup margin that drives a wire of more than
   # 150 um of half-perimeter gets a strong buffer beside its output, which takes over its loads.
-  # On R23's ECO database this buffered 17 wires of 159 to 1,048 um, and sign-off's slack moved
-  # from -0.501 to -0.062 ns (run R24).
   set wire_buffers 0
   set seen [dict create]
   foreach path [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 \
