@@ -13,8 +13,9 @@ edge, so the start edge is known to the cycle.
 Runs
 ----
 
-Figures are from run R22, on the bench as it was locked for revision C, on
-a machine that other work shared. Seconds are CPU time in Verilator.
+Figures are from run R24, on a machine that other work shared. Cycles equal
+those of run R22 but for ``test=live``. Seconds are CPU time in Verilator;
+the rows other than ``test=live`` keep R22's.
 
 =================  ========================================================================  =========  =======
 Run                Covers                                                                    Cycles     Seconds
@@ -41,7 +42,7 @@ Run                Covers                                                       
                    written while armed and during a list run with ``trig`` steady high and
                    low, FSK keyed by ``trig`` low, TRIGPOL cleared by ``rst_n`` and a core
                    soft reset
-``test=live``      every modulation source, PWM, ENDMODE and the allowed FMODE changes       347,947    1.87
+``test=live``      every modulation source, PWM, ENDMODE and the allowed FMODE changes       347,947    2.68
                    switched during runs, alone and several in one write; ENDMODE with AMSRC
                    on segments of five and six samples; ENDMODE from reverse to restart
                    while the sweep runs backward; ARM stops followed by a ``trig`` start
@@ -50,8 +51,8 @@ Run                Covers                                                       
                    core soft reset during a run
 =================  ========================================================================  =========  =======
 
-The twelve runs, the most that ``signoff`` allows in one bench, take 17.2 s
-of simulation. The test mode part therefore shares the BIST run. The workload prints ``FIGURE sample_rate_msps 200.0``, since 2 words per
+The twelve runs, the most that ``signoff`` allows in one bench, took 21.7 s
+of CPU time in R24. The test mode part therefore shares the BIST run. The workload prints ``FIGURE sample_rate_msps 200.0``, since 2 words per
 10 ns cycle matched the model over its 10,000-cycle window.
 
 Writes whose sample is not known

@@ -29,6 +29,8 @@ R19  release 1.1, one make signoff-revb     55b420c      sign-off      +0.090   
 R20  antenna probe and tool row, on R19     05c6988      probe (q)     as R19      as R19     as R19      as R19       (r)      as R16
 R21  revision C, make signoff in a clone    e510c83      sign-off      -0.279 (s)  -0.382     +0.065      0            none     0.87 mm2, 54.6%
 R22  locked bench on R21's netlists         c91c5e8      bench (t)     as R21      as R21     as R21      as R21       as R21   as R21
+R23  revision C mended, make in a clone     9dd68b9 (u)  sign-off      -0.501 (v)  -2.897     +0.041      0            none     0.87 mm2, 54.6%
+R24  driver buffers in the closing stage    4686193 (w)  sign-off (x)  -0.062 (v)  -0.152     +0.041      0            not run  as R23
 ===  =====================================  ===========  ============  ==========  =========  ==========  ===========  =======  ===============
 
 (a) With ideal clocks, before the tree and hold repair.
@@ -90,6 +92,19 @@ power step (see the record).
 (t) The function groups and slack of ``signoff`` from the project's
 checkout, with the bench as it was locked for revision C.
 
-Revision B's ECO stages, patches, configuration and checks live at release
-1.1's commit ``55b420c`` and are not in main, which builds revision C. The
-R17 record keeps the method.
+(u) Through detailed routing at ``9dd68b9``; the ECO and closing stages
+at the commits that mended their stops, up to ``c79b59b``, and ``signoff``
+at ``5913d5b`` (see the record).
+
+(v) Lane 0's FM depth product at the slow corner, listed in
+``signoff/pending``.
+
+(w) R23's stages through the ECO, with the closing stage, GDS and netlist
+built again.
+
+(x) Every group but rtl, routing, LVS and DRC, and no project check (see
+the record).
+
+Revision B's ECO stages, patches, configuration and checks run at release
+1.1's commit ``55b420c``. Copies stand under ``revisions/b``, outside main's
+build and CI, which builds revision C. The R17 record keeps the method.
