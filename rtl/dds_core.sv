@@ -298,8 +298,11 @@ module dds_core (
   //   ENDMODE  the step after n, S + n: T[n] - 8 (table modes), T[n] - 3 (linear)
   //   FMODE    FSK key into the hop index T[n] - 6, lane source T[n] - 2
   //   FMSRC    T[n] - 4;  PMSRC T[n] - 2;  AMSRC and PWM T[n] + 3
-  // The line loads CTRL in parallel until the edge after the start, so a
-  // run starts with the CTRL that started it.
+  // While the engine is stopped the line loads CTRL in parallel at every
+  // edge, the start edge included, so from the start edge on every tap holds
+  // the CTRL that started the run, also for a start one edge after a stop.
+  // The hop index is the one read made at the start edge itself, so it takes
+  // CTRL directly while the engine is stopped.
   localparam int CtrlDepth = 11;
 
   typedef struct packed {
@@ -312,20 +315,17 @@ module dds_core (
   } ctrl_fields_t;
 
   ctrl_fields_t ctrl_line [CtrlDepth + 1];  // entry k holds CTRL of k edges ago
-  logic         ctrl_shift;
 
   assign ctrl_line[0] = '{fmode: cfg_fmode, endmode: cfg_endmode, pwm: cfg_pwm,
                           fmsrc: cfg_fmsrc, pmsrc: cfg_pmsrc, amsrc: cfg_amsrc};
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      ctrl_shift <= 1'b0;
       for (int k = 1; k <= CtrlDepth; k++)
         ctrl_line[k] <= '0;
     end else begin
-      ctrl_shift <= running;
       for (int k = 1; k <= CtrlDepth; k++)
-        ctrl_line[k] <= ctrl_shift ? ctrl_line[k - 1] : ctrl_line[0];
+        ctrl_line[k] <= running ? ctrl_line[k - 1] : ctrl_line[0];
     end
   end
 
@@ -338,7 +338,7 @@ module dds_core (
   logic [1:0] am_source;
 
   assign step_endmode = cfg_fmode == 2'd0 ? ctrl_line[5].endmode : ctrl_line[0].endmode;
-  assign index_fmode = ctrl_line[2].fmode;
+  assign index_fmode = running ? ctrl_line[2].fmode : ctrl_line[0].fmode;
   assign lane_fmode = ctrl_line[6].fmode;
   assign fm_source = ctrl_line[4].fmsrc;
   assign pm_source = ctrl_line[6].pmsrc;

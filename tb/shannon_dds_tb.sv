@@ -946,6 +946,7 @@ class dds_bench;
         window_edge = edge_count;
         for (int delay = 1; delay <= START_WINDOW; delay++) begin
           copy = new model;
+          copy.ctrl = {1'b0, ctrl[14:2], 2'b00};
           copy.start_run(window_edge + delay);
           copies.push_back(copy);
         end
@@ -2308,11 +2309,16 @@ class dds_bench;
   // first sampled trig_cycles edges after the word's last spi_sck edge
   // starts the next one. The core executes the write three or four edges
   // after that spi_sck edge, and the check resumes one edge after it: the
-  // pads show the offset code from there to the new run's first word.
+  // pads show the offset code from there to the new run's first word. An
+  // edge sampled one edge after the spi_sck edge lies two or three edges
+  // before the write executes, so it may also be ignored; a copy of the
+  // model that stays armed follows that case, and a second edge then
+  // starts its run.
   task restart_after_arm(bit [15:0] ctrl, int trig_cycles);
     bit        polarity;
     bit [15:0] value;
     longint    last_edge;
+    dds_model  ignored;
     polarity = shadow_ctrl[CTRL_TRIGPOL];
     value = (ctrl & 16'hFFFC) | 16'h0002;
     fifo_sure = fifo_flags();
@@ -2326,8 +2332,12 @@ class dds_bench;
         alternatives.delete();
         model.stop_run();
         model.ctrl = {1'b0, value[14:2], 2'b00};
-        repeat (trig_cycles - 1) @(negedge pins.clk);
+        wait_until_edge(last_edge + trig_cycles - 1);
         pins.trig = !polarity;
+        if (trig_cycles <= 1) begin
+          ignored = new model;
+          alternatives.push_back(ignored);
+        end
         model.start_run(edge_count + 4);
         fork
           begin
@@ -2343,6 +2353,12 @@ class dds_bench;
     shadow_running = 1;
     shadow_armed = 0;
     wait_until_edge(model.first_output_edge() + 40);
+    if (!model.running) begin
+      $display("restart after ARM: the trig edge %0d edge after the word was ignored", trig_cycles);
+      trigger_run();
+      wait_until_edge(model.first_output_edge() + 40);
+    end
+    alternatives.delete();
   endtask
 
   task test_live();
@@ -2475,6 +2491,41 @@ class dds_bench;
         restart_after_arm(ctrl_word(fmode, 1, 0, 0, 1, 1, 1), delay);
         stop_run();
       end
+
+    // a list run started by a CTRL write that also leaves FSK and changes
+    // every other field: the list starts at FIRST. A RUN write from a
+    // stopped and from an armed engine with trig held at either level, and
+    // an ARM write that stops a run in FSK with a trig edge sampled one to
+    // three edges after the word, which is two edges before to one edge
+    // after the core executes it
+    for (int level = 0; level < 2; level++)
+      for (int armed = 0; armed < 2; armed++) begin
+        cfg = live_config(ctrl_word(3, 2, 0, 0, 2, 1, 2));
+        cfg.fsk_a = 14;
+        cfg.fsk_b = 13;
+        cfg.dwell = 20;
+        write_config(cfg);
+        @(negedge pins.clk);
+        pins.trig = level;
+        write_reg(REG_CTRL, cfg.ctrl | (armed ? 16'h0002 : 16'h0000));
+        wait_cycles(6);
+        start_by_write(ctrl_word(2, 1, 1, 0, 1, 2, 1));
+        wait_until_edge(model.first_output_edge() + 100);
+        stop_run();
+        @(negedge pins.clk);
+        pins.trig = 0;
+      end
+    for (int cycles = 1; cycles <= 3; cycles++) begin
+      cfg = live_config(ctrl_word(3, 2, 0, 0, 2, 1, 2));
+      cfg.fsk_a = 14;
+      cfg.fsk_b = 13;
+      cfg.dwell = 20;
+      start_checked_run(cfg);
+      wait_until_edge(model.first_output_edge() + 60);
+      restart_after_arm(ctrl_word(2, 1, 1, 0, 1, 2, 1), cycles);
+      wait_cycles(60);
+      stop_run();
+    end
 
     // SPI and ADC soft resets leave a run from the oscillator as it is
     cfg = live_config(ctrl_word(1, 1, 0, 0, 1, 1, 1));
