@@ -117,7 +117,6 @@ CONTROL_PATTERNS = [
     r"u_core\.u_depth\.gain",
 
     # on-the-fly CTRL fields
-    r"u_core\.ctrl_shift",
     r"u_core\.ctrl_line",
 
     # phase, amplitude and output stage

@@ -131,6 +131,12 @@ name = "restart_start_test"
 patch = "tests/cases/restart_start_test.patch"
 fails = "bench"
 
+# A run takes the CTRL that started it from the start edge on.
+[[fault]]
+name = "start_reads_old_ctrl"
+patch = "tests/cases/start_reads_old_ctrl.patch"
+fails = "bench"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
