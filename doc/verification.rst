@@ -46,7 +46,10 @@ Run                Covers                                                       
                    switched during runs, alone and several in one write; ENDMODE with AMSRC
                    on segments of five and six samples; ENDMODE from reverse to restart
                    while the sweep runs backward; ARM stops followed by a ``trig`` start
-                   3 to 9 edges later into each table mode; SPI and ADC soft resets under
+                   3 to 9 edges later into each table mode; runs into the list started
+                   from FSK by a RUN write, from a stopped and an armed engine with
+                   ``trig`` held at either level, and by an ARM write with a ``trig``
+                   edge 1 to 3 edges after the word; SPI and ADC soft resets under
                    a run from the oscillator, an ADC soft reset under AM from the ADC, a
                    core soft reset during a run
 =================  ========================================================================  =========  =======
@@ -71,8 +74,18 @@ AM near a zero of the wave, or ENDMODE until the next segment end. In the bench'
 that ``spi_sck`` edge for every field and every FMODE change, alone or
 together, and for a change of ENDMODE each copy that fits switched there
 too. A RUN write is
-given 20 start edges from the word's 23rd ``spi_sck`` edge, and it started
-its run at the 10th.
+given 20 start edges from the word's 23rd ``spi_sck`` edge, each copy with
+the written CTRL, and it started its run at the 10th.
+
+A ``trig`` edge that restarts a run after an ARM stop is driven so that the
+first synchronizer stage samples it an exact number of edges after the
+word's last ``spi_sck`` edge. The core executes the write three or four
+edges after that ``spi_sck`` edge, so an edge sampled one edge after it may
+lie three edges before the write and be ignored. For that edge the bench
+also follows a copy of the model that stays armed, and starts its run with
+a second ``trig`` edge. In the RTL the write executes at the fourth edge, so
+that edge was ignored, and the edges two and three edges after the word
+were sampled two edges and one edge before the write.
 
 The datapath bench (``make datapath``) instantiates ``dds_core``, probes the
 FIFO read strobe and measured 15 cycles for FM, 13 for PM and 8 for AM in
@@ -136,7 +149,7 @@ What the runs do not cover
 Planted faults
 --------------
 
-``signoff``'s faults check plants twelve patches from ``tests/cases/`` in a
+``signoff``'s faults check plants thirteen patches from ``tests/cases/`` in a
 copy of the project and expects each to fail:
 
 * A logical shift in the output stage's offset add fails ``test=linear``.
@@ -170,6 +183,12 @@ copy of the project and expects each to fail:
 * ``restart_start_test`` judges a restart by the start's end test, as
   revisions A and B do. ``test=live`` fails where ENDMODE changes from
   reverse to restart, and the dedicated backward case fails on its own.
+* ``start_reads_old_ctrl`` loads the CTRL delay line only until one edge
+  after the start and reads the hop index's FMODE through its tap, as the
+  first revision C layouts did. ``test=live`` fails at the first RUN write
+  that starts the list from FSK, where the list begins at FSK.A. With the
+  RUN writes left out, it fails on the ARM write with ``trig`` two edges
+  before the write and again with it one edge before.
 
 Coverage and gate-level simulation
 ----------------------------------
