@@ -13,36 +13,35 @@ edge, so the start edge is known to the cycle.
 Runs
 ----
 
-Figures are from run R24, on a machine that other work shared. Cycles equal
-those of run R22 but for ``test=live``. Seconds are CPU time in Verilator;
-the rows other than ``test=live`` keep R22's.
+Figures are from run R26, on a machine that other work shared. Seconds are
+CPU time in Verilator.
 
 =================  ========================================================================  =========  =======
 Run                Covers                                                                    Cycles     Seconds
 =================  ========================================================================  =========  =======
-``test=linear``    linear sweeps with restart, reverse and hold, both signs of rate, the     216,649    1.50
+``test=linear``    linear sweeps with restart, reverse and hold, both signs of rate, the     216,649    0.78
                    most negative and most positive RATE, constant frequency, PWM
-``test=log``       log sweep on both lanes with 2^x tables                                   231,394    1.28
-``test=hop``       list hops by DWELL and by ``trig``, FSK by the ``trig`` level             200,479    0.79
-``test=modint``    internal oscillator as FM, PM and AM source, alone and together           231,029    1.55
-``test=modext``    ADC as FM, PM and AM source, and a second run soon after a stop           232,719    1.21
-``test=spi``       every register, the table window on every table, frames cut short and     1,035,547  4.42
+``test=log``       log sweep on both lanes with 2^x tables                                   231,394    0.78
+``test=hop``       list hops by DWELL and by ``trig``, FSK by the ``trig`` level             200,479    0.71
+``test=modint``    internal oscillator as FM, PM and AM source, alone and together           231,029    0.77
+``test=modext``    ADC as FM, PM and AM source, and a second run soon after a stop           232,719    0.89
+``test=spi``       every register, the table window on every table, frames cut short and     1,035,547  3.41
                    back to back, no alias above 0x3F, frames at 5 MHz and 1 MHz, runs
                    started by a RUN write and checked from their first sample, a RUN write
                    and a stop write against a ``trig`` edge in each cycle around their
                    execution
-``test=resets``    each reset alone and together, at the minimum length, from random state,  295,822    1.96
+``test=resets``    each reset alone and together, at the minimum length, from random state,  295,822    1.09
                    in mid-traffic and in each cycle of a transfer
-``test=slip``      ``adc_clk`` 1.5% fast and slow, discards and repeats                      188,792    1.37
-``test=bist``      BIST pass, start rejected while running, table and RUN writes rejected    62,707     0.41
+``test=slip``      ``adc_clk`` 1.5% fast and slow, discards and repeats                      188,792    0.65
+``test=bist``      BIST pass, start rejected while running, table and RUN writes rejected    62,707     0.23
                    during BIST, then SPI and FIFO clocked from ``clk`` in test mode and the
                    reset bypass
-``test=workload``  the peak workload, every table loaded in full                             361,531    1.41
-``test=trigpol``   TRIGPOL read-back, starts on a rising and a falling edge, TRIGPOL         29,319     0.18
+``test=workload``  the peak workload, every table loaded in full                             361,531    1.34
+``test=trigpol``   TRIGPOL read-back, starts on a rising and a falling edge, TRIGPOL         29,319     0.10
                    written while armed and during a list run with ``trig`` steady high and
                    low, FSK keyed by ``trig`` low, TRIGPOL cleared by ``rst_n`` and a core
                    soft reset
-``test=live``      every modulation source, PWM, ENDMODE and the allowed FMODE changes       347,947    2.68
+``test=live``      every modulation source, PWM, ENDMODE and the allowed FMODE changes       365,065    1.31
                    switched during runs, alone and several in one write; ENDMODE with AMSRC
                    on segments of five and six samples; ENDMODE from reverse to restart
                    while the sweep runs backward; ARM stops followed by a ``trig`` start
@@ -54,9 +53,10 @@ Run                Covers                                                       
                    core soft reset during a run
 =================  ========================================================================  =========  =======
 
-The twelve runs, the most that ``signoff`` allows in one bench, took 21.7 s
-of CPU time in R24. The test mode part therefore shares the BIST run. The workload prints ``FIGURE sample_rate_msps 200.0``, since 2 words per
-10 ns cycle matched the model over its 10,000-cycle window.
+The twelve runs, the most that ``signoff`` allows in one bench, took 12.0 s
+of CPU time in R26. The test mode part therefore shares the BIST run. The
+workload prints ``FIGURE sample_rate_msps 200.0``, since 2 words per 10 ns
+cycle matched the model over its 10,000-cycle window.
 
 Writes whose sample is not known
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -89,15 +89,15 @@ were sampled two edges and one edge before the write.
 
 The datapath bench (``make datapath``) instantiates ``dds_core``, probes the
 FIFO read strobe and measured 15 cycles for FM, 13 for PM and 8 for AM in
-runs R16 and R21, the same on every sample. ``make datapath-bad`` shows it
+runs R16, R21 and R26, the same on every sample. ``make datapath-bad`` shows it
 failing on a copy of the RTL whose FIFO read register skips samples.
 
 Mutants
 -------
 
-In run R22 on the locked bench the mutants check caught 30 of 30 in the
-whole draw and 19 of 20 in control logic, and 4 more were proved to change
-no output, as in run R16. The one
+In run R26 the mutants check caught 30 of 30 in the whole draw and 19 of
+20 in control logic, and 4 more were proved to change no output, as in runs
+R16 and R22. The one
 survivor stops the start edge from clearing the interpolator's warm-up flag,
 which lets two products of the previous run into the modulation registers.
 It shows at the pins only when ``trig`` is sampled up to two edges before
@@ -193,10 +193,10 @@ copy of the project and expects each to fail:
 Coverage and gate-level simulation
 ----------------------------------
 
-Run R22 measured 100% of the RTL's 718 lines and 341 branches over the
-twelve runs. The synthesized netlist and the final netlist of run R21's
+Run R26 measured 100% of the RTL's 728 lines and 349 branches over the
+twelve runs. The synthesized netlist and the final netlist of run R26's
 routed layout each passed all twelve runs from three random starts and from
-all ones (run R22).
+all ones.
 
 Project checks on the final layout
 ----------------------------------
@@ -204,10 +204,9 @@ Project checks on the final layout
 ``make signoff`` runs these after the signoff command, through
 ``scripts/own_checks.sh``. Each prints its figure and ends on PASS or FAIL,
 and each has a bad input under ``tests/cases/`` on which it is seen to fail.
-A check that cannot run fails. In run R21, revision C's first layout, every
-check passed and every bad input failed. ``signoff`` ended SIGNOFF FAIL
-there on setup at the slow corner, which now stands in ``signoff/pending``,
-with the routing group's top-layer rule open as before (a ``tool:`` row).
+A check that cannot run fails. In run R26 every check passed and every bad
+input failed, and ``signoff`` left only the routing group's top-layer rule
+open (a ``tool:`` row).
 
 =====================  =========================================================  =============================================
 Check                  What it does                                               Bad input
@@ -217,8 +216,8 @@ Check                  What it does                                             
 ``bist-gate``          ``test=bist`` on the final netlist from three random       a stuck bit in the shape table's SRAM model
                        starts (Verilator seeds 1, 2 and 3), BIST passes in each   (seed 1)
 ``reset-four-state``   Icarus from X everywhere, ``rst_n`` for 100 ns, then no    a BIST state flop with its reset tied off
-                       control output or control register unknown (986 bits
-                       in run R21)
+                       control output or control register unknown (1,047
+                       bits in run R26)
 ``datapath``           the 18-cycle bound from the FIFO read to the DAC pads      a FIFO read register that skips samples
 ``check-floorplan``    SRAM column, keep-outs, pin sides and pads per edge        sine0 moved into the east channel and turned
 ``gds-check``          the GDS against the database: cells, vias, seal ring       a GDS without vias, and one without seal ring

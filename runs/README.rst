@@ -31,6 +31,8 @@ R21  revision C, make signoff in a clone    e510c83      sign-off      -0.279 (s
 R22  locked bench on R21's netlists         c91c5e8      bench (t)     as R21      as R21     as R21      as R21       as R21   as R21
 R23  revision C mended, make in a clone     9dd68b9 (u)  sign-off      -0.501 (v)  -2.897     +0.041      0            none     0.87 mm2, 54.6%
 R24  driver buffers in the closing stage    4686193 (w)  sign-off (x)  -0.062 (v)  -0.152     +0.041      0            not run  as R23
+R25  list start mended, flow from empty     52ce965 (y)  sign-off      +0.145      0.000      +0.073      0            none     0.87 mm2, 54.7%
+R26  closing stage limit margin, on R25     72385b0 (z)  sign-off      +0.146      0.000      +0.073      0            none     0.87 mm2, 54.7%
 ===  =====================================  ===========  ============  ==========  =========  ==========  ===========  =======  ===============
 
 (a) With ideal clocks, before the tree and hold repair.
@@ -104,6 +106,14 @@ built again.
 
 (x) Every group but rtl, routing, LVS and DRC, and no project check (see
 the record).
+
+(y) Through the closing stage at ``52ce965`` from an empty build folder,
+``signoff`` at ``26b44f5``. It failed electrical on one flop output at
+303.2 fF against 300 fF, and slack on two pending rows that nothing failed
+under any more (see the record).
+
+(z) R25's stages through the ECO, with the closing stage, GDS and netlist
+built again; ``make signoff`` with every group and the project checks.
 
 Revision B's ECO stages, patches, configuration and checks run at release
 1.1's commit ``55b420c``. Copies stand under ``revisions/b``, outside main's
