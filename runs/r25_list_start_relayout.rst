@@ -103,5 +103,15 @@ decap 43.6% of the rows, spares 2.69% of the cells within 129.8 um, four
 chains of 808 flops with five lockup latches, 1,047 reset bits with none
 unknown, and latencies of 15, 13 and 8 cycles for FM, PM and AM.
 
-Not run on this layout: ``make power-breakdown`` and the antenna probe
-without driver credit of run R20.
+The antenna probe of run R20, the kit's deck in a copy that credits a
+diffusion only at the layers where it is connected, ran on R26's GDS at 4
+threads (18:38 to 19:05 UTC). It flags one gate, an input of
+``u_core.u_interp.g_lane[1].g_tap[8].product[21]`` (``sdfrbpq_1``) at
+(868.1, 1426.3) um, with two fingers at a cumulative ratio of 200.20
+against 200 from Metal2 up (Metal1 0.95, Metal2 199.25). ``signoff``'s
+antenna group passes the net. Its notes on closing for this kit let a
+ratio of up to 220 stand in the stricter copy, so the gate was left as it
+is. The SRAM pin that the probe flagged in revisions A and B is not
+flagged here.
+
+``make power-breakdown`` was not run on this layout.
